@@ -60,7 +60,9 @@ whose rule hits is the rule's result tag and fault bit.
 
 A check uses the enable and fault mode in force in the cycle that it resolves
 (stage 5). With the block disabled no rule is looked up, so no check misses.
-Faults are counted in both fault modes.
+Clearing the enable does not cancel a miss that is already outstanding, so the
+replay queue still waits for its install. Faults are counted in both fault
+modes.
 
 Addressing
 ----------
@@ -144,7 +146,9 @@ the ``clk`` domain. While either runs, no check issues. A flush starts only with
 no install between its read and its write, and no install starts while it runs.
 Fills already received when the flush is requested are installed before the clear
 begins, and fills received later wait until the clear has ended. After the flush
-no rule received before it remains.
+no rule received before it remains. Checks that issued before the clear began
+were looked up in the old rules. A flush requested while another runs is carried
+out after it.
 
 Pipeline
 --------
@@ -319,8 +323,11 @@ the core reset and start with no credits.
    * - 0
      - fault
 
-The handler gives a miss credit with a one-cycle pulse on ``pol_miss_credit``. The
-block keeps up to 15 credits and sends a miss only while it holds one. The block
+Each cycle with ``pol_miss_valid`` or ``pol_fill_valid`` high carries one
+message. The handler gives a miss credit with a one-cycle pulse on
+``pol_miss_credit``. The block counts credits up to 15, ignores any beyond that,
+and counts credits given during the clear after reset. It sends a miss only while
+it holds a credit. The block
 has a two-entry fill buffer. When the clear after reset has ended it returns two
 fill credits, one per cycle on ``pol_fill_credit``, and it returns one more each
 time a fill buffer entry has been installed, removed or ignored. A fill that
@@ -425,13 +432,19 @@ Counters are 32 bits and wrap. A write loads the written bytes, so software clea
 counter by writing zero. Writes honour ``apb_pstrb``. A write needs a privileged
 access (``apb_pprot[0]`` set). An unprivileged write, a write to a read-only
 register and any access to an unmapped address complete with ``apb_pslverr`` and
-change nothing. A read of an unmapped address returns zero.
+change nothing. A read of an unmapped address returns zero. An address is mapped
+only when it is one of the addresses above exactly, so an address with bits [1:0]
+set is unmapped. When a write and a count meet on a counter in one cycle, the
+written bytes take the written value and the other bytes the counted value.
+Unused register bits read zero.
 
 Resets
 ------
 
 Each reset is asynchronous at its pin and passes a two-stage synchronizer in its
-own domain. Every other flip-flop has a synchronous reset. The synchronized reset
+own domain. Hold ``rst_n`` low for at least four ``clk`` cycles and ``presetn``
+for at least four ``pclk`` cycles, with the clock running, so that the
+synchronizer and the registered tree behind it see the reset. Every other flip-flop has a synchronous reset. The synchronized reset
 is distributed by a registered tree, and clock-gate enables are forced on during
 reset so that gated registers see it.
 
@@ -447,7 +460,10 @@ A reset of the ``clk`` domain alone (``rst_n``):
   it keeps before checking it.
 
 An APB access while the ``clk`` domain is in reset or in its clear completes at
-once with ``apb_pslverr``. So that a reset of either side alone returns both sides
+once with ``apb_pslverr``, and so does an access whose request is already raised
+when the core reset arrives. The APB side raises a request only while the
+synchronized acknowledge is low, so an acknowledge left over from an abandoned
+access is never taken for a new one. So that a reset of either side alone returns both sides
 of the handshake to idle and in step, the core side serves a request after its
 reset only once it has seen the request low, the core-ready status that the APB
 side sees stays low until the clear after reset has ended, and after an error
@@ -521,6 +537,12 @@ Pending-store buffer
     With one store a cycle and one tag bank free in each cycle, a store's row
     drains within a few cycles. Eight entries leave room for the four stores in
     flight and for bursts to one bank.
+
+Macro power
+    The static drop check adds 3 mW to each 256x64 macro and 5 mW to each 256x128
+    macro, on top of the power that the fakeram Liberty gives them (about 2.4 mW
+    each at full rate). The check is therefore conservative by the Liberty's own
+    figure.
 
 Outline
     The outline is sized from the first netlist with flip-flops counted at their

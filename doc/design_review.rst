@@ -1,0 +1,225 @@
+Tag check unit design review
+============================
+
+The architecture plan of the tag check unit was reviewed against the requirements
+before any design work. Each finding below came with a case that fails under the
+plan as it then stood, and each fix is part of the Tag check unit specification.
+A second reading of the plan found six more cases, listed as R2-1 to R2-6.
+
+A covering run marked planned does not exist yet. Its entry is updated when the
+run lands in the run records.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Lane 0 alone sends checks A, B and C in three cycles, and A misses. The
+       replay puts all three in one group because their banks differ, so all
+       three resolve in one cycle on ``rsp0``. The lane has no ready and two
+       results are lost. Three queued stores would likewise need three
+       pending-store writes in one cycle.
+     - serious
+     - A replayed group is cut before a second check of one lane. A lane group
+       holds one request cycle, so it cannot have two. (Specification, section
+       Issue.)
+     - test=replay (planned), model/pipeline.m (planned)
+   * - DR-2
+     - The plan drained one 16-bit tag at a time, but the tag SRAM writes whole
+       64-bit rows. A drain then needs a read slot and a write slot. With a store
+       each cycle and one free bank a cycle, the buffer fills in about 16 cycles
+       and throughput falls to about 2.4 to 2.7 checks a cycle. Two stores to
+       different words of one row also undo each other.
+     - serious
+     - An entry holds a whole row with a 4-bit slot mask. It starts from the
+       store's own tag read and merges stores in program order, and a drain is
+       one row write. The entry stays visible until the checks that read the
+       bank before the drain have passed stage 5, and a merge after the drain
+       arms it again. (Section Pending-store buffer.)
+     - test=forwarding (planned), test=workload (planned)
+   * - DR-3
+     - Store S to line L is accepted in cycle 0 and waits in the replay queue
+       behind a miss, or is still in stage 2. An evict of L accepted in cycle 2
+       replies without S's tag, a fill of a new line into the same rows follows,
+       and S then drains into the new line. A load issued in the cycle after an
+       accepted fill also reads the old tag.
+     - serious
+     - A line operation waits until no older check of its line is in the
+       pipeline or the queue. An evict also waits until the line's pending stores
+       have drained. A check of a line whose accepted fill is not yet written is
+       held at issue. The wait lasts at most as long as the handler takes to
+       answer a miss. (Section Line-tag port.)
+     - test=line (planned), model/pipeline.m (planned)
+   * - DR-4
+     - Admission at the ports reserved queue room for each accepted check not
+       yet resolved, which needs 18 to 21 entries at full rate. With
+       ``REPLAY_DEPTH`` at 16 the rate is at most 16/6, or 2.67 checks a cycle.
+     - serious
+     - Admission is made at issue. The queue's entries, the lane checks in
+       stages 2 to 5 and in the write register, and the group must fit in the
+       depth. Full rate needs 12 + 3 = 15 entries, so every depth from 16 to 48
+       sustains 3.00. (Section Issue.)
+     - test=workload (planned), tests/depth_sweep.sh (planned)
+   * - DR-5
+     - The queue holds a miss M and a younger check X. Both re-issue in the last
+       group, the lanes restart and N1 to N3 issue, and then X misses. N1 to N3
+       either complete ahead of the older X or are lost, or X is queued twice.
+     - serious
+     - The lanes issue again only once the queue is empty, which is when the
+       last re-issued check has completed. (Section Miss and replay.)
+     - test=replay (planned), model/pipeline.m (planned)
+   * - DR-6
+     - Key K is in way 0 and way 1 is invalid. An update of K, or a fill that
+       races a lookup of K, is installed in way 1. Lookups keep matching way 0,
+       so the update does not take effect.
+     - serious
+     - The install compares the fill's key with both ways of the row it read
+       and overwrites the way that matches. Only then does it take an invalid
+       way or the victim. (Section Rule cache.)
+     - test=rules (planned)
+   * - DR-7
+     - An install reads row r, which holds K_old. A flush clears all rows, and
+       the install then writes back its merged row, so K_old is valid again after
+       the flush has reported done.
+     - serious
+     - A flush starts only when no install is between its read and its write,
+       and no install starts during a flush. Fills received before the flush
+       request are installed before the clear (see R2-5). (Section Rule cache.)
+     - test=rules (planned), model/link.m (planned)
+   * - DR-8
+     - An APB write A raises the request. A short core reset ends before the
+       APB side has seen it. The core side then performs A and acknowledges,
+       while the bus has reported A as failed, and each later access completes on
+       the acknowledge of the one before.
+     - serious
+     - After its reset the core side serves a request only once it has seen the
+       request low. The core-ready status seen by the APB side stays low until
+       the clear after reset has ended. After an error the APB side raises a new
+       request only when that status is high and the synchronized acknowledge is
+       low. (Section Resets.)
+     - test=core_reset (planned), test=apb_reset (planned)
+   * - DR-9
+     - With one parity bit for the request cycle, lane 1 can hold a check from
+       cycle c while lane 0 accepts again in cycle c+2. Both carry the same
+       parity, and the younger check can issue first.
+     - minor
+     - Each input buffer entry holds all three lanes of one request cycle, so a
+       buffered check's age follows from its entry. (Section Input buffer and
+       ready.)
+     - test=random (planned), model/pipeline.m (planned)
+   * - DR-10
+     - Store S goes to the queue behind a miss, and a load of the same word is
+       held at issue until S replays. The core is back-pressured after S instead
+       of after ``REPLAY_DEPTH`` checks.
+     - minor
+     - The hold ends when the store leaves stage 5, into the pending-store
+       buffer or into the queue. (Section Store hazard.)
+     - test=replay (planned)
+   * - DR-11
+     - The issue pointer, a 48-to-1 read and group formation take about
+       1.17 ns at SS, longer than the 1.111 ns period.
+     - minor
+     - Replayed checks pass a staging register behind the queue's read ports,
+       and lane checks keep their six cycles. (Section Pipeline.)
+     - placement runs and sign-off timing (planned)
+   * - DR-12
+     - About 5,500 flip-flops grow from 0.29 to 0.36 um² each when scan flops
+       replace them, about 400 um² in all, so utilization starts at 53.5%
+       instead of 52%.
+     - minor
+     - The outline is sized with flip-flops at their scan-flop area. (Section
+       Sizes and margins.)
+     - placement runs (planned)
+   * - DR-13
+     - The locked cell figure of 96,000 is twice the estimate, and a netlist of
+       up to 1.5 times that figure passes the size check.
+     - minor
+     - No change. The figure guards against a runaway netlist, because
+       synthesis settings alone move the count by about half. ``REPLAY_DEPTH``
+       holds the block near 48,000 cells, and the count is reported against
+       that estimate.
+     - synthesis cell count in the run table (planned)
+   * - DR-14
+     - The drop run adds the 3 mW and 5 mW macro powers to the fakeram Liberty's
+       own power, so it sees about 5.4 and 7.4 mW a macro.
+     - minor
+     - No change. The check errs on the safe side by the Liberty's figure,
+       which depends on activity.
+     - sign-off static IR drop (planned)
+   * - DR-15
+     - A quarter of a bounding box of about 36,000 um² is about 9,000 um², while
+       a 32 KB array at fakeram density needs at least 11,000 um².
+     - minor
+     - No change. The requirements fix both the 52% starting utilization and a
+       notch of about a quarter of the box. The Tag check unit integration notes
+       ask the owner of the L1 array to confirm the notch.
+     - none in the block
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - how the specification settles it
+     - covered by
+   * - R2-1
+     - With a ready for each lane, lane 0's buffer can be full while lane 2's
+       is empty. A store on lane 2 is then accepted ahead of the load of the
+       same word that lane 0 offered with it, and the younger store overtakes the
+       older load.
+     - serious
+     - All lanes share one registered ready, so checks offered together are
+       accepted together. (Section Input buffer and ready.)
+     - test=forwarding (planned), test=random (planned)
+   * - R2-2
+     - A line fill is carried out ahead of the evict of the same line and of a
+       pending store to it. The store drains late and writes old tags over the
+       new line.
+     - serious
+     - A fill is carried out only when no pending-store entry of its line is
+       visible and no older operation of the line waits. The L1 must send the
+       evict before the fill. (Sections Line-tag port and Integration rules.)
+     - test=line (planned), model/pipeline.m (planned)
+   * - R2-3
+     - The handler's data is dirty in this L1. An evict of that line waits for a
+       check that waits for the handler, while the handler waits for the evict,
+       so both cores stop.
+     - serious
+     - Integration rule. The handler's code, data and link path never depend on
+       a line transfer from an L1 whose checks it serves. (Section Integration
+       rules.)
+     - none in the block, stated in the integration notes
+   * - R2-4
+     - A line that is checked in each cycle always has a check of it in
+       flight, so its evict waits for as long as the checks go on.
+     - serious
+     - Checks of the line accepted after the operation are held at issue, so
+       the operation waits only for older checks. (Section Line-tag port.)
+     - test=line (planned)
+   * - R2-5
+     - A rule fill received before a flush request is installed after the
+       clear, so a rule from before the flush survives it.
+     - serious
+     - Fills received before the flush request are installed before the clear,
+       and fills received later wait until it has ended. (Section Rule cache.)
+     - test=rules (planned), model/link.m (planned)
+   * - R2-6
+     - The line-port interlock left out the replay queue's write register, so a
+       check of the line held there was not waited for.
+     - serious
+     - The interlock covers the input buffer, stages 2 to 5, the write register
+       and the queue. (Section Line-tag port.)
+     - test=line (planned), model/pipeline.m (planned)

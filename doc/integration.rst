@@ -1,0 +1,230 @@
+Tag check unit integration notes
+================================
+
+The tag check unit (``tcu``) is hardened once and placed eight times on the chip,
+one copy beside each core's L1 data array. Each copy faces the core's load/store
+unit on its west edge and the L1 data array in the notch of its L-shaped outline.
+The policy link to the handler on the monitor core, the APB bus, scan, clocks and
+resets enter on the south edge. The behaviour at each port and register is given
+in the Tag check unit interface.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - port
+     - connect to
+     - notes
+   * - ``clk``
+     - the clock of the core that the copy serves, 900 MHz
+     - The load/store unit, the L1 line-tag logic and the far end of the policy
+       link must be timed on this clock. The policy link has no synchronizer in
+       the block, so a handler end on another clock must cross into ``clk``
+       outside it.
+   * - ``pclk``
+     - the APB clock, 100 MHz
+     - Asynchronous to ``clk``. All crossings are synchronized inside the block.
+   * - ``rst_n``
+     - the core's reset, active low
+     - Connect the same reset to the handler's end of the policy link, because
+       both ends share the core reset.
+   * - ``presetn``
+     - the APB reset, active low
+     - Can be asserted without ``rst_n``.
+   * - ``scan_en``
+     - the chip's scan enable
+     - Must be low in functional use. In scan shift both clocks run at 100 MHz.
+
+Each reset is asynchronous at its pin and passes a two-stage synchronizer in its
+own domain. All other flip-flops are reset synchronously, so you must keep a
+clock running while its reset is asserted. The number of cycles from the release
+of ``rst_n`` to the first ``reqN_ready`` is recorded in the run records of the
+core reset test.
+
+Either reset can be asserted alone. Asserting ``rst_n`` drops all checks in the
+block without a result, clears the policy link credits and the rules, and resets
+CTRL and the counters. After it, note the following:
+
+- No port accepts a transfer until the 256-cycle clear of the rule cache has
+  ended. Wait for ``reqN_ready``, ``line_fill_ready`` and ``line_evict_ready``.
+- The tag SRAMs keep their contents, but pending stores that had not drained are
+  lost. The L1 must refill each line that it keeps before it checks that line.
+- CTRL resets to zero, so software must set the enable again.
+- An APB access completes at once with ``apb_pslverr`` while the ``clk``
+  domain is in reset or in its clear. Software can retry an access until it
+  completes without an error, which shows that the clear has ended.
+
+A reset of ``presetn`` alone returns the APB side to idle and abandons an access
+under way. The checks on ``clk`` go on throughout.
+
+Port timing budgets
+-------------------
+
+A budget is the delay outside the block, counted from the mean clock arrival at
+the block's port registers. The minimum outside delay is zero, so hold at the
+ports is checked with no delay outside. In the sign-off runs each port is
+driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 14 40
+
+   * - interface
+     - clock
+     - inputs
+     - outputs
+     - left inside the block (period less budget)
+   * - request lanes (``req*``)
+     - ``clk``
+     - 445 ps
+     - 500 ps (``reqN_ready``)
+     - 666 ps for requests, 611 ps for the ready
+   * - result lanes (``rsp*``)
+     - ``clk``
+     - none
+     - 500 ps
+     - 611 ps
+   * - line-tag port (``line_*``)
+     - ``clk``
+     - 500 ps
+     - 500 ps
+     - 611 ps
+   * - policy link (``pol_*``)
+     - ``clk``
+     - 610 ps
+     - 610 ps
+     - 501 ps
+   * - APB (``apb_*``)
+     - ``pclk``
+     - 4 ns
+     - 4 ns
+     - 6 ns
+   * - all ports in scan shift
+     - both, at 100 MHz
+     - 4 ns
+     - 4 ns
+     - 6 ns
+
+``reqN_ready`` has the 500 ps budget of a result because the load/store unit
+samples it as it does a result. The policy link has the largest budget because
+it runs to the far side of the tile.
+
+Floorplan and the notch
+-----------------------
+
+The outline is an L. It is the bounding box less a notch at the northeast of
+about a quarter of its area, and the L1 data array is placed in that notch. The
+notch holds no rows, cells, signal wires or power grid of the block. The
+hand-off LEF describes the L, so the array can be placed in the notch. See the
+Tag check unit specification, section Floorplan.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 30 70
+
+   * - edge
+     - interface
+   * - west
+     - request and result lanes, lane 0 to lane 2 from north to south
+   * - notch, west and south faces
+     - line-tag fill and evict, facing the L1 array
+   * - south
+     - policy link, APB, scan, clocks and resets
+
+The notch size follows from the block, not from the array. It is about a
+quarter of a bounding box that is sized for a 52% starting utilization. If you
+own the L1 data array, you must confirm that the 32 KB array (262,144 bits) and
+its connection to the line-tag pins fit in the notch, before RTL freeze, because
+the outline is fixed then. The final dimensions of the outline and the notch are
+recorded at RTL freeze.
+
+Signals route on M1 to M7. M8 and M9 carry power, and the block's supply pins
+are its M9 straps. The block's limit for static drop (2.5% per rail) applies
+from those straps inward, so the drop in the chip grid up to them adds to it.
+The drop run counts 3 mW for each 256x64 macro and 5 mW for each 256x128 macro,
+on top of the power in the macro Liberty.
+
+Integration rules
+-----------------
+
+The block keeps its ordering rules only when the blocks around it keep these:
+
+1. The L1 must send the evict of a line before the fill that replaces it. A fill
+   accepted first is written first, and the evict then returns the new line's
+   tags.
+2. The policy handler's code, data and link path must never depend on a line
+   transfer from an L1 whose checks it serves. A check that waits for the
+   handler can hold back an evict of its line. If the handler waits for that
+   evict, both cores stop.
+3. The load/store unit must take a result in the cycle that it is valid, because
+   the result lanes have no ready.
+
+Policy link
+-----------
+
+Both ends of the link reset with ``rst_n`` and start with no credits. Seen from
+the handler, the protocol runs as follows:
+
+1. Wait for the block's first fill credit, which comes after the clear. No port
+   takes a transfer before then.
+2. Give miss credits with one-cycle pulses on ``pol_miss_credit``, one for each
+   miss message that you can take. The block keeps at most 15.
+3. The block sends a miss message only while it holds a credit. At most one miss
+   is outstanding, and the block waits for its answer for as long as you take.
+   While it waits, the replay queue fills and then the load/store unit is held
+   off.
+4. Answer a miss with an install (command 0) of the same key. A remove, or an
+   install of another key, does not answer it.
+5. Send a fill only while you hold a fill credit. The block returns two credits
+   after the clear and then one for each fill that it has installed, removed or
+   ignored. A fill sent without a credit is dropped.
+
+You can send installs that answer no miss, and removes, at any time that you
+hold a credit. Fills are applied in arrival order. You can receive a miss for a
+key that you have just installed, when the check read its set before the install
+was written, and after a flush for any rule sent before it. Answer each of these
+with an install as well.
+
+APB access
+----------
+
+The APB side holds only the bus interface. The registers are in the ``clk``
+domain and are reached through a four-phase handshake, so ``apb_pready`` stays
+low while the request crosses into ``clk`` and its acknowledge crosses back. An
+access therefore takes several ``pclk`` cycles. The access time measured on the
+testbench is recorded in the run records. A write needs ``apb_pprot[0]`` set.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - view
+     - use
+   * - GDS
+     - layout of the block, for chip assembly and the chip's DRC and LVS
+   * - LEF
+     - abstract of the L outline, the pins and the routing blockages, for
+       placing the block and the L1 array in its notch
+   * - Liberty
+     - timing model of the block's ports, for timing the chip with the block as
+       a cell
+   * - netlist
+     - gate-level Verilog of the block, for chip simulation and timing
+   * - SPEF
+     - parasitics of the routed block, for timing the chip flat
+   * - SDC
+     - the block's constraints for the functional and scan shift modes, with the
+       budgets above
+
+The hand-over holds two databases, the closed one and the one that takes the
+kit update by ECO, with their views, the pin order and the ECO script. Use the
+ECO'd views on the chip, because they carry the kit update. Whether each
+database signs off is recorded in the run records.

@@ -210,8 +210,8 @@ that:
 - uses a tag bank claimed this cycle by a line-port operation or an urgent store
   drain, or a rule bank claimed by the rule cache,
 - matches the word of a store in stages 2 to 5 (store hazard),
-- belongs to a line whose fill or evict was accepted before the check and has not
-  yet been carried out (line hold),
+- belongs to a line with a waiting fill or evict that is ordered before the check
+  (line hold),
 - is a store while the pending-store buffer might have no entry for it,
 - is the second check of one lane (replayed groups only).
 
@@ -280,7 +280,7 @@ program order between a head, an issue pointer and a tail.
    re-issued check misses again, it becomes the outstanding miss, the issue
    pointer returns to it (it is then the head), the younger re-issued checks in
    flight are dropped, since they are still in the queue, and step 2 applies
-   again.
+   again, except that the lanes stay stopped.
 6. Lanes issue again once the queue is empty, so a miss in the last replayed group
    still finds every younger check in the queue.
 
@@ -352,8 +352,12 @@ Ordering against checks is by acceptance cycle:
 - a fill is ordered before every check accepted in the same or a later cycle, and
   after every check accepted earlier,
 - an evict is ordered after every check accepted in the same or an earlier cycle,
-- a fill and an evict of the same line accepted in the same cycle are ordered
-  evict first, and otherwise in acceptance order.
+- a fill and an evict of the same line accepted in the same cycle are both ordered
+  before that cycle's checks, evict first, and otherwise line operations of one
+  line are ordered by acceptance.
+
+Without the exception in the last rule, a fill, an evict and a check of one line
+accepted together would wait for each other for ever.
 
 An accepted operation is carried out when no older check of its line is in the
 input buffer, in stages 2 to 5, in the queue's write register or in the replay
@@ -471,7 +475,9 @@ completion the APB side raises a new request only when that status is high and t
 synchronized acknowledge is low.
 
 A reset of the ``pclk`` domain alone (``presetn``) returns the APB side to idle
-and drops its request. An access under way is abandoned. If the core side has
+and drops its request. The request payload registers have no reset and load only
+when a request is raised, so a core side that has already sampled the request
+still sees the payload of that access. An access under way is abandoned. If the core side has
 already carried out a write, the write stands. The ``clk`` domain keeps running
 checks throughout.
 
@@ -559,3 +565,5 @@ Integration rules
   stop.
 - The load/store unit must take a result in the cycle that it is valid, because
   the result lanes have no ready.
+- The policy handler must answer every miss with an install of its key. The
+  missing check and every younger one wait for that install.

@@ -54,14 +54,10 @@ module tcu_apb_regs (
   assign raise = (state == IDLE) & access & core_ready_synced & ~acknowledge_synced;
 
   // Hold the payload while the request is up
+  // The payload has no reset. A core side that sampled the request just before
+  // presetn must still see the payload of that access, not a reset value.
   always_ff @(posedge pclk) begin
-    if (reset) begin
-      address <= '0;
-      write <= 1'b0;
-      write_data <= '0;
-      strobe <= '0;
-      protection <= '0;
-    end else if (raise) begin
+    if (raise) begin
       address <= apb_paddr;
       write <= apb_pwrite;
       write_data <= apb_pwdata;

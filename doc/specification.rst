@@ -257,8 +257,10 @@ stage 3. This is how a younger load sees an older store before its drain.
 A line-port operation takes its two banks before any drain. When
 six or more entries are in use, or an armed entry has waited 16 cycles, the oldest
 armed entry's bank is claimed at issue so that its drain happens in the next
-issue cycle. A store is held at issue when the free entries are fewer than the
-stores in stages 2 to 5 plus one.
+issue cycle. A store is held at issue when the entries that are not armed (free, or drained
+and still visible) are fewer than the stores in stages 2 to 5 plus one. A drained
+entry is always free before a store issued now reaches stage 5, so counting it
+is safe, and it lets a store to a new row issue every cycle.
 
 Miss and replay
 ~~~~~~~~~~~~~~~
@@ -280,7 +282,7 @@ program order between a head, an issue pointer and a tail.
    re-issued check misses again, it becomes the outstanding miss, the issue
    pointer returns to it (it is then the head), the younger re-issued checks in
    flight are dropped, since they are still in the queue, and step 2 applies
-   again, except that the lanes stay stopped.
+   again.
 6. Lanes issue again once the queue is empty, so a miss in the last replayed group
    still finds every younger check in the queue.
 
@@ -367,7 +369,9 @@ of its line at issue and uses them at the end of that issue cycle. Checks of the
 line accepted after the operation are held at issue until it has been carried out.
 A fill is visible to a check issued in the next cycle. An evict's reply,
 ``line_evict_tags``, is valid two cycles after its read and is held until
-``line_evict_tags_ready``. A new evict is read only when the reply register is free.
+``line_evict_tags_ready``. A new evict is read only when the reply register is free and no earlier evict
+read is in flight. When a fill and an evict of different lines on one bank pair
+are both ready to be carried out, the evict goes first.
 
 An older check of the line can wait in the replay queue for as long as the policy
 handler takes to answer a miss, and the operation waits with it. New checks of the
@@ -414,7 +418,7 @@ handshake, so an access takes several ``pclk`` cycles.
    * - 0x014
      - HITS
      - read/write
-     - completed checks whose rule hit
+     - completed checks whose rule hit while the block was enabled
    * - 0x018
      - MISSES
      - read/write

@@ -826,7 +826,6 @@ module tcu_tb;
     bit fill_accepted;
     bit evict_accepted;
     bit evict_done;
-    bit store_to_fill_line;
     logic [5:0] miss_id;
     logic [1:0] miss_lane;
     logic [2:0] miss_reason;
@@ -872,7 +871,8 @@ module tcu_tb;
                  line_fill_ready, line_evict_valid, line_evict_ready, line_evict_tags_valid, line_evict_tags_ready);
 
       // Acceptances in their specified order: a fill before the checks of its
-      // cycle, an evict after them, and an evict of the same line before a fill
+      // cycle, an evict after them, but an evict and a fill of one line in one
+      // cycle both before that cycle's checks, the evict first
       accepted = req_valid & req_ready;
       fill_accepted = line_fill_valid && line_fill_ready;
       evict_accepted = line_evict_valid && line_evict_ready;
@@ -885,8 +885,6 @@ module tcu_tb;
           if (accepted[lane] && req_word[lane][11:3] == line_evict_index) same_cycle_evict_checks++;
       if (fill_accepted && evict_accepted && line_fill_index == line_evict_index) begin
         same_cycle_evict_fill++;
-        store_to_fill_line = accepted[2] && req_word[2][11:3] == line_fill_index;
-        if (store_to_fill_line) fail("bench offered a store, a fill and an evict of one line in one cycle");
         reply = '0;
         reply.index = line_evict_index;
         reply.accepted = cycle;
@@ -1707,9 +1705,8 @@ module tcu_tb;
     return 1'b0;
   endfunction
 
-  // Fill and evict pool lines at random while traffic runs. A fill and an
-  // evict of one line are never offered together, because a store, a fill
-  // and an evict of one line in one cycle have no order the bench can model.
+  // Fill and evict pool lines at random while traffic runs, one operation of
+  // a line at a time
   task automatic background_line_ops(input int gap_low, input int gap_high);
     logic [8:0] line;
     while (!background_done) begin
@@ -2199,7 +2196,7 @@ module tcu_tb;
     startup(8);
     choose_alphabets();
     table_fault_percent = 15;
-    setup_pool(4);
+    setup_pool(6);
     set_ctrl(2'b00);
 
     // DR-2: stores to every word of one row, loads right behind
@@ -2224,23 +2221,29 @@ module tcu_tb;
     end
     wait_idle(5000);
 
-    // Stores to one row around its drain, read back once the buffer is empty
-    note("stores to one row around its drain, loads much later");
+    // Stores to several rows around their drains, so that every buffer entry
+    // merges before and after its drain, read back once the buffer is empty
+    note("stores to rows around their drains, loads much later");
     /*verilator unroll_disable*/
-    for (int rep = 0; rep < 24; rep++) begin
-      word = pool_word();
+    for (int rep = 0; rep < 16; rep++) begin
       /*verilator unroll_disable*/
       for (int slot = 0; slot < 4; slot++) begin
-        clear_build();
-        add_check(2, {word[11:2], 2'(slot)}, opclass_set[0], ptr_set[0], 16'($urandom));
-        push_build(pick(0, 7));
+        /*verilator unroll_disable*/
+        for (int row = 0; row < 6; row++) begin
+          clear_build();
+          add_check(2, {pool_words[8 * row][11:2], 2'(slot)}, opclass_set[0], ptr_set[0], 16'($urandom));
+          push_build(chance(50) ? pick(1, 5) : 0);
+        end
       end
       wait_cycles(40);
       /*verilator unroll_disable*/
-      for (int slot = 0; slot < 4; slot++) begin
-        clear_build();
-        add_check(0, {word[11:2], 2'(slot)}, opclass_set[1], ptr_set[1], 16'h0);
-        push_build(0);
+      for (int row = 0; row < 6; row++) begin
+        /*verilator unroll_disable*/
+        for (int slot = 0; slot < 4; slot++) begin
+          clear_build();
+          add_check(0, {pool_words[8 * row][11:2], 2'(slot)}, opclass_set[1], ptr_set[1], 16'h0);
+          push_build(0);
+        end
       end
       wait_idle(3000);
     end
@@ -2367,7 +2370,8 @@ module tcu_tb;
       wait_idle(3000);
     end
 
-    // An evict orders before a fill of its line accepted in the same cycle
+    // An evict and a fill of one line accepted together come before the
+    // checks of their cycle, the evict first, so the store is in neither
     note("evict and fill of one line in one cycle");
     /*verilator unroll_disable*/
     for (int rep = 0; rep < 10; rep++) begin
@@ -2375,6 +2379,7 @@ module tcu_tb;
       clear_build();
       add_check(0, line_word(line, pick(0, 3)), opclass_set[0], ptr_set[0], 16'h0);
       add_check(1, line_word(line, pick(4, 7)), opclass_set[1], ptr_set[1], 16'h0);
+      add_check(2, line_word(line, pick(0, 7)), opclass_set[2], ptr_set[2], mem_alphabet[$urandom % 4]);
       push_evict(int'(line));
       push_line_fill(int'(line), random_line_tags());
       push_build(0);
@@ -2483,6 +2488,44 @@ module tcu_tb;
       push_line_fill(int'(line), random_line_tags());
       while ((line_fill_q.size() != 0 || line_fill_valid) && cycle - pushed < 150) @(posedge clk);
       if (line_fill_q.size() != 0 || line_fill_valid) fail($sformatf("fill of polled line %03h starved", line));
+      wait_idle(5000);
+    end
+
+    // Evicts while the pending-store buffer fills. Lane 0 keeps bank 0 busy
+    // with loads of the stored rows, so stores to bank 0 rows wait in every
+    // buffer entry for their drains.
+    note("evicts against a filling pending-store buffer");
+    handler_delay_min = 2;
+    handler_delay_max = 10;
+    /*verilator unroll_disable*/
+    for (int rep = 0; rep < 6; rep++) begin
+      int rows [8];
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) begin
+        rows[i] = pick(0, 255);
+        push_line_fill(rows[i] * 2, random_line_tags());
+      end
+      push_line_fill(rep * 2, random_line_tags());
+      wait_idle(3000);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 96; i++) begin
+        clear_build();
+        add_check(0, make_word(rows[pick(0, 7)], 0, pick(0, 3)), opclass_set[0], ptr_set[0], 16'h0);
+        add_check(1, make_word(rep, 1, pick(0, 3)), opclass_set[1], ptr_set[1], 16'h0);
+        add_check(2, make_word(rows[i % 8], 0, pick(0, 3)), opclass_set[2], ptr_set[2], mem_alphabet[$urandom % 4]);
+        push_build(chance(20) ? pick(1, 3) : 0);
+        if (i % 6 == 5) push_evict(rows[pick(0, 7)] * 2);
+      end
+      wait_cycles(40);
+
+      // Read every stored word back once the buffer has drained
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 16; i++) begin
+        clear_build();
+        add_check(0, make_word(rows[i / 2], 0, 2 * (i % 2)), opclass_set[0], ptr_set[0], 16'h0);
+        add_check(1, make_word(rows[i / 2], 0, 2 * (i % 2) + 1), opclass_set[1], ptr_set[1], 16'h0);
+        push_build(0);
+      end
       wait_idle(5000);
     end
 

@@ -31,7 +31,7 @@ Findings
      - A replayed group is cut before a second check of one lane. A lane group
        holds one request cycle, so it cannot have two. (Specification, section
        Issue.)
-     - test=replay (planned), model/pipeline.m (planned)
+     - test=replay, model/pipeline.m
    * - DR-2
      - The plan drained one 16-bit tag at a time, but the tag SRAM writes whole
        64-bit rows. A drain then needs a read slot and a write slot. With a store
@@ -44,7 +44,7 @@ Findings
        one row write. The entry stays visible until the checks that read the
        bank before the drain have passed stage 5, and a merge after the drain
        arms it again. (Section Pending-store buffer.)
-     - test=forwarding (planned), test=workload (planned)
+     - test=forwarding, test=workload
    * - DR-3
      - Store S to line L is accepted in cycle 0 and waits in the replay queue
        behind a miss, or is still in stage 2. An evict of L accepted in cycle 2
@@ -57,7 +57,7 @@ Findings
        have drained. A check of a line whose accepted fill is not yet written is
        held at issue. The wait lasts at most as long as the handler takes to
        answer a miss. (Section Line-tag port.)
-     - test=line (planned), model/pipeline.m (planned)
+     - test=line, model/pipeline.m
    * - DR-4
      - Admission at the ports reserved queue room for each accepted check not
        yet resolved, which needs 18 to 21 entries at full rate. With
@@ -67,7 +67,7 @@ Findings
        stages 2 to 5 and in the write register, and the group must fit in the
        depth. Full rate needs 12 + 3 = 15 entries, so every depth from 16 to 48
        sustains 3.00. (Section Issue.)
-     - test=workload (planned), tests/depth_sweep.sh (planned)
+     - test=workload, tests/depth_sweep.sh
    * - DR-5
      - The queue holds a miss M and a younger check X. Both re-issue in the last
        group, the lanes restart and N1 to N3 issue, and then X misses. N1 to N3
@@ -75,7 +75,7 @@ Findings
      - serious
      - The lanes issue again only once the queue is empty, which is when the
        last re-issued check has completed. (Section Miss and replay.)
-     - test=replay (planned), model/pipeline.m (planned)
+     - test=replay, model/pipeline.m
    * - DR-6
      - Key K is in way 0 and way 1 is invalid. An update of K, or a fill that
        races a lookup of K, is installed in way 1. Lookups keep matching way 0,
@@ -84,7 +84,7 @@ Findings
      - The install compares the fill's key with both ways of the row it read
        and overwrites the way that matches. Only then does it take an invalid
        way or the victim. (Section Rule cache.)
-     - test=rules (planned)
+     - test=rules
    * - DR-7
      - An install reads row r, which holds K_old. A flush clears all rows, and
        the install then writes back its merged row, so K_old is valid again after
@@ -93,7 +93,7 @@ Findings
      - A flush starts only when no install is between its read and its write,
        and no install starts during a flush. Fills received before the flush
        request are installed before the clear (see R2-5). (Section Rule cache.)
-     - test=rules (planned), model/link.m (planned)
+     - test=rules, model/link.m
    * - DR-8
      - An APB write A raises the request. A short core reset ends before the
        APB side has seen it. The core side then performs A and acknowledges,
@@ -105,7 +105,7 @@ Findings
        the clear after reset has ended. After an error the APB side raises a new
        request only when that status is high and the synchronized acknowledge is
        low. (Section Resets.)
-     - test=core_reset (planned), test=apb_reset (planned)
+     - test=core_reset, test=apb_reset, model/link.m
    * - DR-9
      - With one parity bit for the request cycle, lane 1 can hold a check from
        cycle c while lane 0 accepts again in cycle c+2. Both carry the same
@@ -114,7 +114,7 @@ Findings
      - Each input buffer entry holds all three lanes of one request cycle, so a
        buffered check's age follows from its entry. (Section Input buffer and
        ready.)
-     - test=random (planned), model/pipeline.m (planned)
+     - test=random, model/pipeline.m
    * - DR-10
      - Store S goes to the queue behind a miss, and a load of the same word is
        held at issue until S replays. The core is back-pressured after S instead
@@ -122,7 +122,7 @@ Findings
      - minor
      - The hold ends when the store leaves stage 5, into the pending-store
        buffer or into the queue. (Section Store hazard.)
-     - test=replay (planned)
+     - test=replay
    * - DR-11
      - The issue pointer, a 48-to-1 read and group formation take about
        1.17 ns at SS, longer than the 1.111 ns period.
@@ -183,7 +183,7 @@ Second reading
      - serious
      - All lanes share one registered ready, so checks offered together are
        accepted together. (Section Input buffer and ready.)
-     - test=forwarding (planned), test=random (planned)
+     - test=forwarding
    * - R2-2
      - A line fill is carried out ahead of the evict of the same line and of a
        pending store to it. The store drains late and writes old tags over the
@@ -192,7 +192,7 @@ Second reading
      - A fill is carried out only when no pending-store entry of its line is
        visible and no older operation of the line waits. The L1 must send the
        evict before the fill. (Sections Line-tag port and Integration rules.)
-     - test=line (planned), model/pipeline.m (planned)
+     - test=line, model/pipeline.m
    * - R2-3
      - The handler's data is dirty in this L1. An evict of that line waits for a
        check that waits for the handler, while the handler waits for the evict,
@@ -208,18 +208,18 @@ Second reading
      - serious
      - Checks of the line accepted after the operation are held at issue, so
        the operation waits only for older checks. (Section Line-tag port.)
-     - test=line (planned)
+     - test=line
    * - R2-5
      - A rule fill received before a flush request is installed after the
        clear, so a rule from before the flush survives it.
      - serious
      - Fills received before the flush request are installed before the clear,
        and fills received later wait until it has ended. (Section Rule cache.)
-     - test=rules (planned), model/link.m (planned)
+     - test=rules, model/link.m
    * - R2-6
      - The line-port interlock left out the replay queue's write register, so a
        check of the line held there was not waited for.
      - serious
      - The interlock covers the input buffer, stages 2 to 5, the write register
        and the queue. (Section Line-tag port.)
-     - test=line (planned), model/pipeline.m (planned)
+     - test=line, model/pipeline.m

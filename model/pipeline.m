@@ -2,17 +2,23 @@
 --
 -- Left out: the second load lane (lane 0 loads, lane 1 stores), all but three
 -- words of one line (words 0 and 1 share a row of bank 0, word 2 is in bank 1,
--- banks 2 and 3 are not modelled), replay-queue depths above 4 (admission counts
--- two lanes), pending-store entries above 2, the rule banks and their claims,
--- rule installs, flushes and the clear, keys and rule contents (a lookup hits or
--- misses freely, and a store's new tag is the value that the load/store unit
--- chose), enable and fault mode, the policy link (an answer is one event), the
--- result register of stage 6, the evict reply's two-cycle delay, resets and APB.
+-- banks 2 and 3 are not modelled), the checks and tags of every other line (one
+-- other line of the same bank pair has fills and evicts and nothing else),
+-- replay-queue depths above 4 (admission counts two lanes), pending-store
+-- entries above 2, the rule banks and their claims, rule installs, flushes and
+-- the clear, keys and rule contents (a lookup hits or misses freely, and a
+-- store's new tag is the value that the load/store unit chose), enable and fault
+-- mode, the policy link (an answer is one event), the result register of stage
+-- 6, the evict reply's tags (they are compared at the read), resets and APB.
 -- The urgent drain stands for both of its triggers: all entries in use, or a free
 -- choice for the 16-cycle wait. The staging register is reloaded in the cycle in
 -- which it issues. A run accepts at most four checks, or three with one
--- line-port operation, or two with two. Only one check at a time carries its
--- data and is followed for lane order, and any check can be that one.
+-- line-port operation, or two with two. Two entries never run short for two
+-- rows, so the store room is explored in runs with one entry and three checks.
+-- The store room and the line-port choice are taken from the state of the issue
+-- cycle rather than a cycle earlier.
+-- Only one check at a time carries its data and is followed for lane order, and
+-- any check can be that one.
 
 const
   LANES: 2;
@@ -21,10 +27,12 @@ const
   ENTRIES: 2;
   VISIBLE_CYCLES: 3;
   CHECKS_PER_RUN: 4;
+  NO_REQUEST: WORDS;
 
 type
   Lane: 0..LANES-1;
   Word: 0..WORDS-1;
+  Request: 0..WORDS;
   Bank: 0..1;
   Slot: 0..1;
   Tag: 0..1;
@@ -35,10 +43,12 @@ type
   QueueCount: 0..DEPTH;
   EntryIndex: 0..ENTRIES-1;
   EntryCount: 0..ENTRIES;
+  Capacity: 1..ENTRIES;
   InputIndex: 0..1;
   Count: 0..15;
   Track: enum { TRACK_NONE, TRACK_LOAD, TRACK_STORE };
-  Traffic: enum { CHECKS_ONLY, ONE_LINE_OPERATION, TWO_LINE_OPERATIONS };
+  Offer: enum { NO_OFFER, THIS_LINE, OTHER_LINE };
+  Traffic: enum { CHECKS_ONLY, ONE_LINE_OPERATION, TWO_LINE_OPERATIONS, ONE_ENTRY };
 
   -- value: a store's new tag. One check at a time is tracked, and only it
   -- carries its expected memory tag (a ghost), its read and its selected tag.
@@ -86,22 +96,27 @@ var
   issue_pointer: QueueCount;
   staged: GroupCount;
 
-  -- miss state
+  -- miss state: queueing from the first miss until the queue is empty, lanes
+  -- stopped from an install until the queue is empty or a check misses again
   miss_outstanding: boolean;
   queueing: boolean;
   lanes_stopped: boolean;
 
   -- tag SRAM (words 0 and 1 share a row of bank 0, word 2 is in bank 1) and
-  -- the pending-store buffer
+  -- the pending-store buffer with its number of entries
   sram: array[Word] of Tag;
   entries: array[EntryIndex] of StoreEntry;
+  capacity: Capacity;
 
-  -- line-tag port
+  -- line-tag port. The other line shares the bank pair and has no checks.
   fill_pending: boolean;
+  fill_other: boolean;
   fill_tags: array[Word] of Tag;
   evict_pending: boolean;
+  evict_other: boolean;
   evict_expected: array[Word] of Tag;
   fill_older: boolean;
+  evict_reading: boolean;
   reply_valid: boolean;
 
   -- an armed entry has waited long enough to claim its bank, and traffic has
@@ -183,11 +198,29 @@ var
 begin
   total := 0;
   for index: EntryIndex do
-    if !entries[index].valid then
+    if index < capacity & !entries[index].valid then
       total := total + 1;
     end;
   end;
   return total;
+end;
+
+function unarmed_entries(): EntryCount;
+var
+  total: EntryCount;
+begin
+  total := 0;
+  for index: EntryIndex do
+    if index < capacity & (!entries[index].valid | !entries[index].armed) then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+function store_room(): boolean;
+begin
+  return unarmed_entries() >= stores_in_flight() + 1;
 end;
 
 function store_hazard(word: Word): boolean;
@@ -212,28 +245,36 @@ begin
   return forall slot: GroupSlot do !write_register[slot].valid end;
 end;
 
+function one_line_pending(): boolean;
+begin
+  return fill_pending & evict_pending & fill_other = evict_other;
+end;
+
 -- An input entry is older than a pending operation when it does not carry that
--- operation's hold.
+-- operation's hold. The other line has no older checks or entries.
 function fill_can_run(): boolean;
 begin
-  return fill_pending & !(evict_pending & !fill_older)
-    & !(exists index: InputIndex do inputs[index].valid & !inputs[index].fill_hold end)
-    & pipe_empty() & write_register_empty() & queue_count = 0
-    & forall index: EntryIndex do !entries[index].valid end;
+  return fill_pending & !(one_line_pending() & !fill_older)
+    & (fill_other
+       | (!(exists index: InputIndex do inputs[index].valid & !inputs[index].fill_hold end)
+          & pipe_empty() & write_register_empty() & queue_count = 0
+          & forall index: EntryIndex do !entries[index].valid end));
 end;
 
 function evict_can_run(): boolean;
 begin
-  return evict_pending & !(fill_pending & fill_older) & !reply_valid
-    & !(exists index: InputIndex do inputs[index].valid & !inputs[index].evict_hold end)
-    & pipe_empty() & write_register_empty() & queue_count = 0
-    & !any_armed();
+  return evict_pending & !(one_line_pending() & fill_older) & !reply_valid & !evict_reading
+    & (evict_other
+       | (!(exists index: InputIndex do inputs[index].valid & !inputs[index].evict_hold end)
+          & pipe_empty() & write_register_empty() & queue_count = 0
+          & !any_armed()));
 end;
 
 function system_idle(): boolean;
 begin
   return !inputs[0].valid & pipe_empty() & write_register_empty() & queue_count = 0
-    & !miss_outstanding & !fill_pending & !evict_pending & !reply_valid & !any_armed();
+    & !miss_outstanding & !fill_pending & !evict_pending & !evict_reading & !reply_valid
+    & !any_armed();
 end;
 
 function same_check(first: Check; second: Check): boolean;
@@ -287,7 +328,7 @@ begin
       entries[index].mask[slot] := true;
       entries[index].armed := true;
       undefine entries[index].age;
-    elsif !entries[index].valid & !have_free then
+    elsif index < capacity & !entries[index].valid & !have_free then
       free := index;
       have_free := true;
     end;
@@ -394,19 +435,17 @@ end;
 -- One clock cycle, with what the load/store unit, the L1 and the policy
 -- handler's answers bring in that cycle
 
-ruleset load: boolean; load_word: Word; store: boolean; store_word: Word; track: Track;
-        fill_offer: boolean; evict_offer: boolean do
+-- NO_REQUEST stands for an idle lane. No traffic is left while draining.
+ruleset load: Request; store: Request; track: Track; fill_offer: Offer; evict_offer: Offer do
   rule "clock"
-    (draining
-     -> (!load & !store & !fill_offer & !evict_offer & track = TRACK_NONE
-         & !miss_outstanding & !reply_valid & !system_idle()))
-    & (ready | (!load & !store))
-    & (load | load_word = 0) & (store | store_word = 0)
-    & (load ? 1 : 0) + (store ? 1 : 0) <= checks_left
-    & (fill_offer ? 1 : 0) + (evict_offer ? 1 : 0) <= operations_left
-    & (track = TRACK_NONE | (!tracking & (track = TRACK_LOAD ? load : store)))
-    & (!fill_offer | !fill_pending)
-    & (!evict_offer | !evict_pending)
+    (ready | (load = NO_REQUEST & store = NO_REQUEST))
+    & (load = NO_REQUEST ? 0 : 1) + (store = NO_REQUEST ? 0 : 1) <= checks_left
+    & (fill_offer = NO_OFFER ? 0 : 1) + (evict_offer = NO_OFFER ? 0 : 1) <= operations_left
+    & (track = TRACK_NONE
+       | (!tracking & (track = TRACK_LOAD ? load : store) != NO_REQUEST))
+    & (fill_offer = NO_OFFER | !fill_pending)
+    & (evict_offer = NO_OFFER | !evict_pending)
+    & (draining -> (track = TRACK_NONE & !miss_outstanding & !reply_valid & !system_idle()))
   ==>
   var
     uses: array[Bank] of 0..4;
@@ -434,10 +473,10 @@ ruleset load: boolean; load_word: Word; store: boolean; store_word: Word; track:
       claimed[bank] := false;
     end;
 
-    -- Stage 3: select the forwarded or the read tag
+    -- Stage 2: compare with the visible entries and pick the tag for stage 3
     for slot: GroupSlot do
-      if pipe[3][slot].valid & pipe[3][slot].tracked then
-        candidate := pipe[3][slot];
+      if pipe[2][slot].valid & pipe[2][slot].tracked then
+        candidate := pipe[2][slot];
         candidate.seen := candidate.read[slot_of(candidate.word)];
         for index: EntryIndex do
           if entries[index].valid & entries[index].bank = bank_of(candidate.word)
@@ -448,13 +487,14 @@ ruleset load: boolean; load_word: Word; store: boolean; store_word: Word; track:
         if candidate.lane = 0 then
           undefine candidate.read;
         end;
-        pipe[3][slot] := candidate;
+        pipe[2][slot] := candidate;
       end;
     end;
 
     -- Claim banks for a line-port operation, then for an urgent drain
-    fill_now := fill_can_run();
-    evict_now := !fill_now & evict_can_run();
+    -- Both lines use one bank pair, so an evict that is ready goes ahead of a fill.
+    evict_now := evict_can_run();
+    fill_now := !evict_now & fill_can_run();
     if fill_now | evict_now then
       for bank: Bank do
         claimed[bank] := true;
@@ -493,7 +533,7 @@ ruleset load: boolean; load_word: Word; store: boolean; store_word: Word; track:
         if !stop & inputs[0].checks[lane].valid then
           candidate := inputs[0].checks[lane];
           if claimed[bank_of(candidate.word)] | store_hazard(candidate.word)
-             | (lane = 1 & free_entries() < stores_in_flight() + 1) then
+             | (lane = 1 & !store_room()) then
             stop := true;
           else
             claimed[bank_of(candidate.word)] := true;
@@ -513,7 +553,7 @@ ruleset load: boolean; load_word: Word; store: boolean; store_word: Word; track:
           candidate := queue[issue_pointer + slot];
           if lane_used[candidate.lane] | claimed[bank_of(candidate.word)]
              | store_hazard(candidate.word)
-             | (candidate.lane = 1 & free_entries() < stores_in_flight() + 1) then
+             | (candidate.lane = 1 & !store_room()) then
             stop := true;
           else
             lane_used[candidate.lane] := true;
@@ -570,6 +610,7 @@ ruleset load: boolean; load_word: Word; store: boolean; store_word: Word; track:
           if candidate.missing then
             remiss := true;
             miss_outstanding := true;
+            lanes_stopped := false;
             issue_pointer := 0;
           else
             pop_queue();
@@ -604,7 +645,8 @@ ruleset load: boolean; load_word: Word; store: boolean; store_word: Word; track:
       assert results[lane] <= 1 "two results on one lane in a cycle";
     end;
 
-    -- Drop the re-issued checks younger than a second miss
+    -- Drop the re-issued checks younger than a second miss. The lanes issue
+    -- again from the next cycle, and their checks queue behind it.
     if remiss then
       for stage: Stage do
         if stage < 5 then
@@ -616,28 +658,42 @@ ruleset load: boolean; load_word: Word; store: boolean; store_word: Word; track:
       issue_pointer := issue_pointer + group_count;
     end;
 
-    -- Carry out the line-port operation at the end of its issue cycle
-    if fill_now then
-      sram := fill_tags;
-      fill_pending := false;
-      undefine fill_tags;
-      for index: InputIndex do
-        inputs[index].fill_hold := false;
-      end;
-    end;
-    if evict_now then
-      for word: Word do
-        assert sram[word] = evict_expected[word] "evict reply differs from the memory tags";
-      end;
-      evict_pending := false;
-      undefine evict_expected;
+    -- Load the reply register two cycles after the evict read
+    if evict_reading then
+      assert !reply_valid "evict reply overwritten";
+      evict_reading := false;
       reply_valid := true;
-      for index: InputIndex do
-        inputs[index].evict_hold := false;
-      end;
     end;
 
-    -- Free drained entries once no check that read before the drain remains
+    -- Carry out the line-port operation at the end of its issue cycle
+    if fill_now then
+      if !fill_other then
+        sram := fill_tags;
+        for index: InputIndex do
+          inputs[index].fill_hold := false;
+        end;
+      end;
+      fill_pending := false;
+      undefine fill_other;
+      undefine fill_tags;
+    end;
+    if evict_now then
+      if !evict_other then
+        for word: Word do
+          assert sram[word] = evict_expected[word] "evict reply differs from the memory tags";
+        end;
+        for index: InputIndex do
+          inputs[index].evict_hold := false;
+        end;
+      end;
+      evict_pending := false;
+      undefine evict_other;
+      undefine evict_expected;
+      evict_reading := true;
+    end;
+
+    -- Free a drained entry in the fourth cycle after its write, once no check
+    -- that read before the drain remains
     for index: EntryIndex do
       if entries[index].valid & !entries[index].armed & !(drain_valid & drain = index) then
         if entries[index].age = VISIBLE_CYCLES then
@@ -687,34 +743,42 @@ ruleset load: boolean; load_word: Word; store: boolean; store_word: Word; track:
     end;
 
     -- Accept line-port operations and requests in program order. A fill and an
-    -- evict accepted together come before this cycle's checks, the evict first.
-    both := fill_offer & evict_offer;
+    -- evict of one line accepted together come before this cycle's checks, the
+    -- evict first.
+    both := fill_offer != NO_OFFER & evict_offer = fill_offer;
     if both then
       evict_pending := true;
-      evict_expected := memory;
-    end;
-    if fill_offer then
-      fill_pending := true;
-      for word: Word do
-        fill_tags[word] := 1 - memory[word];
+      evict_other := evict_offer = OTHER_LINE;
+      if !evict_other then
+        evict_expected := memory;
       end;
-      memory := fill_tags;
     end;
-    operations_left := operations_left - (fill_offer ? 1 : 0) - (evict_offer ? 1 : 0);
-    if load | store then
+    if fill_offer != NO_OFFER then
+      fill_pending := true;
+      fill_other := fill_offer = OTHER_LINE;
+      if !fill_other then
+        for word: Word do
+          fill_tags[word] := 1 - memory[word];
+        end;
+        memory := fill_tags;
+      end;
+    end;
+    operations_left := operations_left - (fill_offer = NO_OFFER ? 0 : 1)
+      - (evict_offer = NO_OFFER ? 0 : 1);
+    if load != NO_REQUEST | store != NO_REQUEST then
       undefine accepted;
       accepted.valid := true;
       for lane: Lane do
         accepted.checks[lane].valid := false;
       end;
-      if load then
-        new_check(accepted.checks[0], 0, load_word, track = TRACK_LOAD);
+      if load != NO_REQUEST then
+        new_check(accepted.checks[0], 0, load, track = TRACK_LOAD);
       end;
-      if store then
-        new_check(accepted.checks[1], 1, store_word, track = TRACK_STORE);
+      if store != NO_REQUEST then
+        new_check(accepted.checks[1], 1, store, track = TRACK_STORE);
       end;
-      accepted.fill_hold := fill_pending;
-      accepted.evict_hold := evict_pending;
+      accepted.fill_hold := fill_pending & !fill_other;
+      accepted.evict_hold := evict_pending & !evict_other;
       if !inputs[0].valid then
         inputs[0] := accepted;
       else
@@ -722,15 +786,18 @@ ruleset load: boolean; load_word: Word; store: boolean; store_word: Word; track:
         inputs[1] := accepted;
       end;
     end;
-    -- An evict offered alone follows this cycle's checks
-    if evict_offer & !both then
+    -- An evict without a fill of its line follows this cycle's checks
+    if evict_offer != NO_OFFER & !both then
       evict_pending := true;
-      evict_expected := memory;
+      evict_other := evict_offer = OTHER_LINE;
+      if !evict_other then
+        evict_expected := memory;
+      end;
     end;
-    if fill_pending & evict_pending then
-      if fill_offer then
+    if one_line_pending() then
+      if fill_offer != NO_OFFER then
         fill_older := false;
-      elsif evict_offer then
+      elsif evict_offer != NO_OFFER then
         fill_older := true;
       end;
     else
@@ -798,6 +865,7 @@ end;
 ruleset traffic: Traffic do
   startstate "reset"
   begin
+    capacity := ENTRIES;
     switch traffic
     case CHECKS_ONLY:
       checks_left := CHECKS_PER_RUN;
@@ -808,6 +876,10 @@ ruleset traffic: Traffic do
     case TWO_LINE_OPERATIONS:
       checks_left := CHECKS_PER_RUN - 2;
       operations_left := 2;
+    case ONE_ENTRY:
+      checks_left := CHECKS_PER_RUN - 1;
+      operations_left := 0;
+      capacity := 1;
     end;
 
     undefine inputs;
@@ -839,10 +911,13 @@ ruleset traffic: Traffic do
       entries[index].valid := false;
     end;
     fill_pending := false;
+    undefine fill_other;
     undefine fill_tags;
     evict_pending := false;
+    undefine evict_other;
     undefine evict_expected;
     undefine fill_older;
+    evict_reading := false;
     reply_valid := false;
     drain_urgent := false;
     draining := false;

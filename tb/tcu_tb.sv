@@ -2191,6 +2191,10 @@ module tcu_tb;
     logic [11:0] word;
     logic [11:0] other;
     int wait_count;
+    int buffer_rows [2][STORE_BUFFER_DEPTH];
+    logic [1:0] store_rule_bank;
+    logic [15:0] load_ptr;
+    logic [15:0] other_load_ptr;
 
     watchdog_cycles = 60000;
     startup(8);
@@ -2246,6 +2250,88 @@ module tcu_tb;
         end
       end
       wait_idle(3000);
+    end
+
+    // DR-2: an entry stays visible until every check that read its bank
+    // before the drain has passed stage 5. Up to seven stores to rows of one
+    // bank take entries ahead of a store to a target row in the partner bank.
+    // Loads then keep the target's bank busy, so its entry drains only in the
+    // idle cycles after a second store to the target row has read the row.
+    // That store completes after the drain and must merge into the drained
+    // entry, or the row's next drain restores the first store's old tag.
+    note("target row stored again across its drain, behind up to seven rows");
+    /*verilator unroll_disable*/
+    for (int half = 0; half < 2; half++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < STORE_BUFFER_DEPTH; i++) begin
+        bit used;
+        do begin
+          buffer_rows[half][i] = pick(0, 255);
+          used = 1'b0;
+          for (int j = 0; j < i; j++) if (buffer_rows[half][j] == buffer_rows[half][i]) used = 1'b1;
+        end while (used);
+        push_line_fill(2 * buffer_rows[half][i] + half, random_line_tags());
+      end
+    end
+    while (line_fill_q.size() != 0 || line_fill_valid) @(posedge clk);
+
+    // Give each lane its own rule bank, so a request cycle issues as one group
+    store_rule_bank = ptr_set[0][1:0] ^ opclass_set[0][1:0];
+    load_ptr = {ptr_set[1][15:2], opclass_set[1][1:0] ^ store_rule_bank ^ 2'd2};
+    other_load_ptr = {ptr_set[1][15:2], opclass_set[1][1:0] ^ store_rule_bank ^ 2'd1};
+
+    /*verilator unroll_disable*/
+    for (int fillers = 0; fillers < STORE_BUFFER_DEPTH; fillers++) begin
+      note($sformatf("%0d rows ahead of the target row", fillers));
+      /*verilator unroll_disable*/
+      for (int delay = 0; delay < 6; delay++) begin
+        int half;
+        int filler_bank;
+        half = (fillers + delay) % 2;
+        bank = 2 * half + (delay / 2) % 2;
+        filler_bank = bank ^ 1;
+        row = buffer_rows[half][fillers];
+
+        // Store to the filler rows, then to the target row
+        /*verilator unroll_disable*/
+        for (int i = 0; i < fillers; i++) begin
+          clear_build();
+          add_check(2, make_word(buffer_rows[half][i], filler_bank, 0), opclass_set[0], ptr_set[0], 16'($urandom));
+          push_build(0);
+        end
+        clear_build();
+        add_check(0, make_word(buffer_rows[half][0], filler_bank, 3), opclass_set[1], load_ptr, 16'h0);
+        add_check(1, make_word(buffer_rows[half][1], filler_bank, 2), opclass_set[1], other_load_ptr, 16'h0);
+        add_check(2, make_word(row, bank, 0), opclass_set[0], ptr_set[0], 16'($urandom));
+        push_build(0);
+
+        // Keep the target bank busy
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 4 + delay; i++) begin
+          clear_build();
+          add_check(0, make_word(buffer_rows[half][(fillers + 1 + i % 7) % 8], bank, 2 + i % 2), opclass_set[1],
+                    load_ptr, 16'h0);
+          push_build(0);
+        end
+
+        // Store again and leave the bank idle for the drain
+        clear_build();
+        add_check(2, make_word(row, bank, pick(1, 3)), opclass_set[0], ptr_set[0], 16'($urandom));
+        push_build(3);
+
+        // Load the row now and after its last drain
+        /*verilator unroll_disable*/
+        for (int pass = 0; pass < 2; pass++) begin
+          /*verilator unroll_disable*/
+          for (int slot = 0; slot < 4; slot += 2) begin
+            clear_build();
+            add_check(0, make_word(row, bank, slot), opclass_set[1], load_ptr, 16'h0);
+            add_check(1, make_word(row, bank, slot + 1), opclass_set[1], other_load_ptr, 16'h0);
+            push_build(0);
+          end
+          wait_idle(3000);
+        end
+      end
     end
 
     // Back-to-back stores to one word

@@ -1,0 +1,131 @@
+# Tag check unit build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+DESIGN_JSON ?= design.json
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_WORK := $(CURDIR)/build/flow
+RESULTS := $(FLOW_WORK)/results/asap7/tcu/base
+STAMPS := build/stamps
+PLACED := build/flow/results/asap7/tcu/base/3_5_place_dp.odb
+
+# The platform overwrites DONT_USE_CELLS from the design's settings, so the list is given here.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+RTL_FILES = $(DESIGN_JSON) $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+STAMP = flow/stamp.sh
+RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) PLACED_ODB=$(CURDIR)/$(PLACED)
+
+.PHONY: synth outline floorplan place ci ci-flow checks early timing picture clean-flow FORCE
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/pdn.done
+place: $(STAMPS)/checked.done
+
+# ORFS steps of each stage
+SYNTH_STEPS := do-yosys-canonicalize do-yosys do-1_synth
+FLOORPLAN_STEPS := do-2_1_floorplan
+MACRO_STEPS := do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+PDN_STEPS := do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+PLACE_STEPS := do-3_3_place_gp do-3_5_place_dp
+
+# Stage hashes
+# Each hash covers the stage above, its own part of flow/config.mk and its own scripts,
+# so that an edit reruns the flow from the first stage that reads it.
+$(STAMPS)/synth.hash: FORCE
+	@STAMP_EXTRA="$(SYNTH_STEPS) $(DONT_USE) $$(yosys -V) $$(openroad -version)" \
+	  $(STAMP) $@ "" "Design Corners Synthesis Routing" $(RTL_FILES) constraints/tcu_func.sdc
+
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.done FORCE
+	@STAMP_EXTRA="$(FLOORPLAN_STEPS)" $(STAMP) $@ $(STAMPS)/synth.hash "Floorplan" flow/scan_swap.tcl flow/pins.tcl
+
+$(STAMPS)/macros.hash: $(STAMPS)/floorplan.done FORCE
+	@STAMP_EXTRA="$(MACRO_STEPS)" $(STAMP) $@ $(STAMPS)/floorplan.hash "Macros" flow/outline.tcl flow/macros.tcl
+
+$(STAMPS)/pdn.hash: $(STAMPS)/macros.done FORCE
+	@STAMP_EXTRA="$(PDN_STEPS)" $(STAMP) $@ $(STAMPS)/macros.hash "Power" flow/pdn.tcl
+
+$(STAMPS)/place.hash: $(STAMPS)/pdn.done FORCE
+	@STAMP_EXTRA="$(PLACE_STEPS)" $(STAMP) $@ $(STAMPS)/pdn.hash "Placement" flow/supply_connect.tcl
+
+$(STAMPS)/checked.hash: $(STAMPS)/place.done FORCE
+	@$(STAMP) $@ $(STAMPS)/place.hash "" flow/flow_checks.tcl constraints/tcu_func.sdc constraints/tcu_shift.sdc
+
+# Stages
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	$(ORFS) $(SYNTH_STEPS)
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
+	$(ORFS) $(FLOORPLAN_STEPS)
+	touch $@
+
+$(STAMPS)/macros.done: $(STAMPS)/macros.hash
+	$(ORFS) $(MACRO_STEPS)
+	touch $@
+
+$(STAMPS)/pdn.done: $(STAMPS)/pdn.hash
+	$(ORFS) $(PDN_STEPS)
+	touch $@
+
+# Placement runs on to legal positions, since global placement leaves cells a few
+# microns inside the notch and the checks hold the notch to be empty. Every pin is
+# placed at the floorplan and timing-driven placement leaves the resizer nothing to
+# repair, so the ORFS steps around global placement pass the database on unchanged.
+$(STAMPS)/place.done: $(STAMPS)/place.hash
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp
+	touch $@
+
+# The placed design must have no unconstrained endpoint, no constraint that matches
+# nothing, no illegal macro and no open supply pin, in either mode.
+$(STAMPS)/checked.done: $(STAMPS)/checked.hash
+	$(call RUN,flow_checks) CHECK_SDC=$(CURDIR)/constraints/tcu_func.sdc
+	$(call RUN,flow_checks) CHECK_SDC=$(CURDIR)/constraints/tcu_shift.sdc CHECK_FREE_PORTS=scan_en
+	touch $@
+
+# Outline sizing from the synthesized netlist
+outline: synth
+	$(call RUN,size_outline)
+
+# Floorplan and scan targets on the placed design
+checks: place
+	$(call RUN,check_floorplan)
+
+# Constraints and taps by the sign-off command
+early: place
+	signoff run signoff/tcu.toml --early $(PLACED)
+
+# Placed timing at the slow corner
+timing: place
+	$(call RUN,placed_timing)
+
+# Layout picture of the placed design
+picture: place
+	QT_QPA_PLATFORM=offscreen PLACED_ODB=$(CURDIR)/$(PLACED) PICTURE_FILE=$(CURDIR)/runs/tcu_placed.png \
+	  openroad -no_splash -exit flow/picture.tcl
+
+# Flow of every landing: through placement, the floorplan check and the early sign-off
+ci-flow: place
+	$(MAKE) --no-print-directory checks early
+
+# Checks of every landing
+ci:
+	signoff run signoff/tcu.toml --only lock,design,bench
+	$(MAKE) --no-print-directory ci-flow
+
+clean-flow:
+	rm -rf $(FLOW_WORK) $(STAMPS)
+
+FORCE:

@@ -1,0 +1,72 @@
+# Tag check unit flow settings
+
+# Design
+export DESIGN_NAME = tcu
+export DESIGN_NICKNAME = tcu
+export PLATFORM = asap7
+
+TCU_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+DESIGN_JSON ?= $(TCU_ROOT)/design.json
+export VERILOG_FILES = $(addprefix $(TCU_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SDC_FILE = $(TCU_ROOT)/constraints/tcu_func.sdc
+
+# The metrics reports cost a minute or more a stage; the flow's own reports stand in.
+export SKIP_REPORT_METRICS = 1
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Corners
+# The platform defaults to the fast corner, so name the slow one for synthesis and
+# give the timing stages both, each with the fakeram views.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# DFFHQx4 is kept out on make's command line, since the platform resets DONT_USE_CELLS.
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan
+# The L outline: the box less a notch at its northeast corner for the L1 data array.
+# Sized by flow/size_outline.tcl from the synthesized netlist and fixed at RTL freeze.
+export OUTLINE_WIDTH = 204.12
+export OUTLINE_HEIGHT = 187.92
+export NOTCH_WIDTH = 108.00
+export NOTCH_HEIGHT = 88.56
+export CORE_MARGIN = 1.08
+export DIE_AREA := $(shell awk -v w=$(OUTLINE_WIDTH) -v h=$(OUTLINE_HEIGHT) -v nw=$(NOTCH_WIDTH) -v nh=$(NOTCH_HEIGHT) \
+  'BEGIN { printf "0 0 %.3f 0 %.3f %.3f %.3f %.3f %.3f %.3f 0 %.3f", w, w, h-nh, w-nw, h-nh, w-nw, h, h }')
+export CORE_AREA := $(shell awk -v w=$(OUTLINE_WIDTH) -v h=$(OUTLINE_HEIGHT) -v nw=$(NOTCH_WIDTH) -v nh=$(NOTCH_HEIGHT) -v m=$(CORE_MARGIN) \
+  'BEGIN { printf "%.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f", m, m, w-m, m, w-m, h-nh-m, w-nw-m, h-nh-m, w-nw-m, h-m, m, h-m }')
+export POST_FLOORPLAN_TCL = $(TCU_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(TCU_ROOT)/flow/pins.tcl
+
+# Macros
+export PRE_MACRO_PLACE_TCL = $(TCU_ROOT)/flow/outline.tcl
+export MACRO_PLACEMENT_TCL = $(TCU_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Power grid
+export PDN_TCL = $(TCU_ROOT)/flow/pdn.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TCU_ROOT)/flow/layer_rc.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TCU_ROOT)/flow/supply_connect.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Checks
+# ORFS unsets SDC_FILE after synthesis, so the timing report finds the constraints by this name.
+export TCU_SDC = $(TCU_ROOT)/constraints/tcu_func.sdc

@@ -1,0 +1,11 @@
+run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+01,placeholder with the planned ports and macros (35748 cells),2_4_floorplan_pdn failed (PDN-0179),,,,,,,01_grid_feed_straps.rst
+02,placeholder (35748 cells; 4699 flops),3_3_place_gp; flow check failed (4699 unclocked flops),,,,,,,02_scan_swap_clock.rst
+03,placeholder (35748 cells; 4699 flops),3_3_place_gp; flow check failed (2 unconstrained endpoints),,,,,,,03_reset_endpoints.rst
+04,RTL (6019 flops),3_3_place_gp; shift-mode flow check failed (2956 unconstrained endpoints),,,,,,,04_shift_clock_gates.rst
+05,RTL (6055 flops),3_5_place_dp; flow and floorplan checks passed,0.0595,0.0,-0.0015,,not run,14784.9,05_notch_after_global_placement.rst
+06,RTL (45292 cells; 6068 flops),1_synth; outline sized,,,,,,14554.2,06_outline.rst
+07,RTL (45292 cells; 6068 flops),3_5_place_dp; all checks passed; early sign-off PARTIAL,0.1012,0.0,-0.0068,65.28,not run,14427.4,07_placed.rst
+08,RTL (6019 flops) with the lane 2 results moved to the south edge,2_floorplan; floorplan check failed as intended,,,,,,,08_checks_on_bad_inputs.rst
+09,RTL (6068 flops) with a misspelled port in a copy of the functional constraints,3_5_place_dp; flow check failed as intended,,,,,,,08_checks_on_bad_inputs.rst
+10,RTL (45292 cells; 6068 flops) with M8 straps at 10.8 um,3_5_place_dp; all checks passed; early sign-off PARTIAL,0.0658,0.0,-0.0069,66.95,not run,14429.0,07_placed.rst and 09_grid_drop.rst

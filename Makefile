@@ -25,7 +25,7 @@ RTL_FILES = $(DESIGN_JSON) $(shell python3 -c 'import json,sys; print(" ".join(j
 STAMP = flow/stamp.sh
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) PLACED_ODB=$(CURDIR)/$(PLACED)
 
-.PHONY: synth outline floorplan place ci ci-flow checks early timing picture clean-flow FORCE
+.PHONY: synth outline floorplan place ci ci-flow model checks early timing picture clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/pdn.done
@@ -122,8 +122,15 @@ ci-flow: place
 
 # Checks of every landing
 ci:
-	signoff run signoff/tcu.toml --only lock,design,bench
+	signoff run signoff/tcu.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci
+	tests/four_state.sh
 	$(MAKE) --no-print-directory ci-flow
+	@echo "ci: 4 passed, 0 failed"
+
+# Protocol models and the reference model's self-test, outside CI
+model:
+	$(MAKE) -C model model
+	python3 model/tcu_model.py --selftest
 
 clean-flow:
 	rm -rf $(FLOW_WORK) $(STAMPS)

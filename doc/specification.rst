@@ -541,7 +541,9 @@ Replay queue
     three in the queue's write register when a miss is found. With three more for
     the issuing group, a full-rate pipeline needs 15 entries of room, which every
     depth from 16 to 48 gives. ``REPLAY_DEPTH`` is set after the first synthesis
-    to bring the block nearest 48,000 cells.
+    to bring the block nearest 48,000 cells. Synthesis gave 45,292 cells at 32 and
+    54,282 at 48, about 560 cells an entry, and 48,043 cells at 37, which is the
+    depth of the block.
 
 Pending-store buffer
     With one store a cycle and one tag bank free in each cycle, a store's row

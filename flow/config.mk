@@ -35,10 +35,10 @@ export ABC_AREA = 0
 # Floorplan
 # The L outline: the box less a notch at its northeast corner for the L1 data array.
 # Sized by flow/size_outline.tcl from the synthesized netlist and fixed at RTL freeze.
-export OUTLINE_WIDTH = 204.12
-export OUTLINE_HEIGHT = 187.92
+export OUTLINE_WIDTH = 207.36
+export OUTLINE_HEIGHT = 190.08
 export NOTCH_WIDTH = 108.00
-export NOTCH_HEIGHT = 88.56
+export NOTCH_HEIGHT = 90.72
 export CORE_MARGIN = 1.08
 export DIE_AREA := $(shell awk -v w=$(OUTLINE_WIDTH) -v h=$(OUTLINE_HEIGHT) -v nw=$(NOTCH_WIDTH) -v nh=$(NOTCH_HEIGHT) \
   'BEGIN { printf "0 0 %.3f 0 %.3f %.3f %.3f %.3f %.3f %.3f 0 %.3f", w, w, h-nh, w-nw, h-nh, w-nw, h, h }')

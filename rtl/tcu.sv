@@ -1,7 +1,7 @@
 // Tag check unit
 
 module tcu #(
-  parameter int REPLAY_DEPTH = 32,
+  parameter int REPLAY_DEPTH = 37,
   parameter int STORE_BUFFER_DEPTH = 8
 ) (
   input  logic          clk,

@@ -129,7 +129,8 @@ Findings
      - minor
      - Replayed checks pass a staging register behind the queue's read ports,
        and lane checks keep their six cycles. (Section Pipeline.)
-     - placement runs and sign-off timing (planned)
+     - placed timing in run 11 of the run records (worst path into the staging
+       register +0.120 ns at SS); sign-off timing planned
    * - DR-12
      - About 5,500 flip-flops grow from 0.29 to 0.36 um² each when scan flops
        replace them, about 400 um² in all, so utilization starts at 53.5%
@@ -137,7 +138,7 @@ Findings
      - minor
      - The outline is sized with flip-flops at their scan-flop area. (Section
        Sizes and margins.)
-     - placement runs (planned)
+     - run 11 (51.5% over the L after placement with scan flops)
    * - DR-13
      - The locked cell figure of 96,000 is twice the estimate, and a netlist of
        up to 1.5 times that figure passes the size check.
@@ -146,7 +147,7 @@ Findings
        synthesis settings alone move the count by about half. ``REPLAY_DEPTH``
        holds the block near 48,000 cells, and the count is reported against
        that estimate.
-     - synthesis cell count in the run table (planned)
+     - run 11 (48,043 cells at ``REPLAY_DEPTH`` 37)
    * - DR-14
      - The drop run adds the 3 mW and 5 mW macro powers to the fakeram Liberty's
        own power, so it sees about 5.4 and 7.4 mW a macro.

@@ -9,3 +9,4 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 08,RTL (6019 flops) with the lane 2 results moved to the south edge,2_floorplan; floorplan check failed as intended,,,,,,,08_checks_on_bad_inputs.rst
 09,RTL (6068 flops) with a misspelled port in a copy of the functional constraints,3_5_place_dp; flow check failed as intended,,,,,,,08_checks_on_bad_inputs.rst
 10,RTL (45292 cells; 6068 flops) with M8 straps at 10.8 um,3_5_place_dp; all checks passed; early sign-off PARTIAL,0.0658,0.0,-0.0069,66.95,not run,14429.0,07_placed.rst and 09_grid_drop.rst
+11,RTL at REPLAY_DEPTH 37 (48043 cells; 6373 flops),3_5_place_dp; all checks passed; early sign-off PARTIAL,0.0604,0.0,-0.0011,,not run,14813.9,10_depth_37.rst

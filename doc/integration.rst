@@ -138,8 +138,10 @@ The notch size follows from the block, not from the array. It is about a
 quarter of a bounding box that is sized for a 52% starting utilization. If you
 own the L1 data array, you must confirm that the 32 KB array (262,144 bits) and
 its connection to the line-tag pins fit in the notch, before RTL freeze, because
-the outline is fixed then. The final dimensions of the outline and the notch are
-recorded at RTL freeze.
+the outline is fixed then. The outline now stands at a box of 207.36 x 190.08 um with a notch of
+108.00 x 90.72 um (9,798 um2), and is fixed at RTL freeze. The design review
+estimated that a 32 KB array at fakeram density needs at least 11,000 um2, so the
+fit must be confirmed.
 
 Signals route on M1 to M7. M8 and M9 carry power, and the block's supply pins
 are its M9 straps. The block's limit for static drop (2.5% per rail) applies
@@ -200,7 +202,9 @@ testbench is recorded in the run records. A write needs ``apb_pprot[0]`` set.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database:
+The hand-off views are built from the routed database. The flow stops at
+placement today, so none of them exists yet, and the Makefile has no target for
+them. The views will be:
 
 .. list-table::
    :header-rows: 1

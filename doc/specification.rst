@@ -561,6 +561,37 @@ Outline
     scan-flop area, at 52% utilization counting standard cells and the eight macros
     over the area of the L. The figures are recorded in the run records.
 
+Protocol models
+---------------
+
+The replay, miss, install and line-port ordering rules above were model-checked
+in Murphi before the pipeline RTL was written (``make model``). Both models run
+in under five minutes on four threads.
+
+The link model covers the policy link's miss and fill messages with credits in
+both directions, install by read-modify-write, remove, flush with fills waiting,
+and the register handshake under a reset of either domain alone. It leaves out
+the pipeline (one check at a time), all but one rule set of two ways with three
+keys, tags and faults, the length of the clears, more than three unrequested
+fills, more than two resets of each domain and the register contents.
+
+The pipeline model follows the input buffer, stages 2 to 5, the queue's write
+register, the replay queue, the pending-store rows and the line-port operations
+cycle by cycle. It checks that each check sees the tags of all older stores and
+line operations, that results come in program order on each lane, that each bank
+has one access a cycle, and that every check completes once the handler answers.
+It leaves out the second load lane, all but three words of one line and one
+other line on the same bank pair, queue depths above 4 and store entries above 2,
+the rule banks, installs and flushes, keys and enable, the link itself, resets and
+APB. A run accepts at most four checks.
+
+The models found five faults in earlier drafts of this specification, each now
+settled above: a fill, an evict and a check of one line accepted together
+waiting for each other, the line hold of a check accepted in the same cycle as a
+fill, a miss credit lost during the clear, an APB payload cleared by
+``presetn`` under a core side that had already sampled the request, and an
+acknowledge left over from an abandoned access.
+
 Integration rules
 -----------------
 

@@ -2,6 +2,9 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+# The stages from the clock tree on run at a thread count of their own, pinned so
+# that a rerun repeats exactly.
+BACK_CORES ?= 8
 DESIGN_JSON ?= design.json
 
 SHELL := /usr/bin/env bash
@@ -23,13 +26,19 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES = $(DESIGN_JSON) $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 STAMP = flow/stamp.sh
+BACK = $(ORFS) NUM_CORES=$(BACK_CORES)
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) PLACED_ODB=$(CURDIR)/$(PLACED)
 
-.PHONY: synth outline floorplan place ci ci-flow model checks early timing picture clean-flow FORCE
+.PHONY: synth outline floorplan place scan cts grt route final ci ci-flow model checks early timing picture clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/pdn.done
 place: $(STAMPS)/checked.done
+scan: $(STAMPS)/scan.done
+cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
 
 # ORFS steps of each stage
 SYNTH_STEPS := do-yosys-canonicalize do-yosys do-1_synth
@@ -37,6 +46,10 @@ FLOORPLAN_STEPS := do-2_1_floorplan
 MACRO_STEPS := do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 PDN_STEPS := do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 PLACE_STEPS := do-3_3_place_gp do-3_5_place_dp
+CTS_STEPS := do-4_1_cts do-4_cts
+GRT_STEPS := do-5_1_grt
+ROUTE_STEPS := do-5_2_route
+FINAL_STEPS := do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Stage hashes
 # Each hash covers the stage above, its own part of flow/config.mk and its own scripts,
@@ -59,6 +72,21 @@ $(STAMPS)/place.hash: $(STAMPS)/pdn.done FORCE
 
 $(STAMPS)/checked.hash: $(STAMPS)/place.done FORCE
 	@$(STAMP) $@ $(STAMPS)/place.hash "" flow/flow_checks.tcl constraints/tcu_func.sdc constraints/tcu_shift.sdc
+
+$(STAMPS)/scan.hash: $(STAMPS)/place.done FORCE
+	@$(STAMP) $@ $(STAMPS)/place.hash "Scan" flow/scan_stitch.tcl flow/tcu_flow.sdc constraints/tcu_func.sdc
+
+$(STAMPS)/cts.hash: $(STAMPS)/scan.done FORCE
+	@STAMP_EXTRA="$(CTS_STEPS) $(BACK_CORES)" $(STAMP) $@ $(STAMPS)/scan.hash "Clock" flow/cts_pre.tcl flow/cts_post.tcl
+
+$(STAMPS)/grt.hash: $(STAMPS)/cts.done FORCE
+	@STAMP_EXTRA="$(GRT_STEPS) $(BACK_CORES)" $(STAMP) $@ $(STAMPS)/cts.hash "Global"
+
+$(STAMPS)/route.hash: $(STAMPS)/grt.done FORCE
+	@STAMP_EXTRA="$(ROUTE_STEPS) $(BACK_CORES)" $(STAMP) $@ $(STAMPS)/grt.hash "Detailed"
+
+$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
+	@STAMP_EXTRA="$(FINAL_STEPS)" $(STAMP) $@ $(STAMPS)/route.hash "Final" flow/layer_rc.tcl
 
 # Stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -86,6 +114,27 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 	$(ORFS) do-3_3_place_gp
 	cp $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_4_place_resized.odb
 	$(ORFS) do-3_5_place_dp
+	touch $@
+
+# Scan stitching writes the flow's placed result, which the clock tree stage reads.
+$(STAMPS)/scan.done: $(STAMPS)/scan.hash
+	$(call RUN,scan_stitch)
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash
+	$(BACK) $(CTS_STEPS)
+	touch $@
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash
+	$(BACK) $(GRT_STEPS)
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash
+	$(BACK) $(ROUTE_STEPS)
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash
+	$(BACK) $(FINAL_STEPS)
 	touch $@
 
 # The placed design must have no unconstrained endpoint, no constraint that matches
@@ -122,7 +171,7 @@ ci-flow: place
 
 # Checks of every landing
 ci:
-	signoff run signoff/tcu.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci
+	signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
 	tests/four_state.sh
 	$(MAKE) --no-print-directory ci-flow
 	@echo "ci: 4 passed, 0 failed"

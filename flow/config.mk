@@ -70,3 +70,22 @@ export MAX_ROUTING_LAYER = M7
 # Checks
 # ORFS unsets SDC_FILE after synthesis, so the timing report finds the constraints by this name.
 export TCU_SDC = $(TCU_ROOT)/constraints/tcu_func.sdc
+
+# Scan
+# The stages from scan stitching on read the functional constraints with scan_en free.
+export TCU_FLOW_SDC = $(TCU_ROOT)/flow/tcu_flow.sdc
+
+# Clock tree
+# Timing repair waits for the constraints to be read again on the built tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TCU_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(TCU_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 5
+
+# Global route
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed route
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

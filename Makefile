@@ -29,7 +29,7 @@ STAMP = flow/stamp.sh
 BACK = $(ORFS) NUM_CORES=$(BACK_CORES)
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) PLACED_ODB=$(CURDIR)/$(PLACED)
 
-.PHONY: synth outline floorplan place scan cts grt route final ci ci-flow model checks early timing picture clean-flow FORCE
+.PHONY: synth outline floorplan place scan cts grt route final targets scan-shift signoff ci ci-flow model checks early timing picture picture-final clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/pdn.done
@@ -165,9 +165,33 @@ picture: place
 	QT_QPA_PLATFORM=offscreen PLACED_ODB=$(CURDIR)/$(PLACED) PICTURE_FILE=$(CURDIR)/runs/tcu_placed.png \
 	  openroad -no_splash -exit flow/picture.tcl
 
+# Layout picture of the routed design
+picture-final: final
+	QT_QPA_PLATFORM=offscreen PLACED_ODB=$(RESULTS)/6_final.odb PICTURE_FILE=$(CURDIR)/runs/tcu_final.png \
+	  PICTURE_ROUTING=1 openroad -no_splash -exit flow/picture.tcl
+
 # Flow of every landing: through placement, the floorplan check and the early sign-off
 ci-flow: place
 	$(MAKE) --no-print-directory checks early
+
+# Targets that the sign-off command does not measure
+targets: final
+	tests/targets.sh
+
+# Scan shift simulation of the final netlist
+scan-shift: final
+	tests/scan_shift.sh
+
+# Full sign-off from the committed files
+# Every part runs even when an earlier one fails, so that one build gives every
+# miss. The command's record goes to runs/signoff.csv.
+signoff: final
+	status=0; \
+	signoff run signoff/tcu.toml -j $(BACK_CORES) --record || status=1; \
+	tests/targets.sh || status=1; \
+	tests/scan_shift.sh || status=1; \
+	tests/four_state.sh || status=1; \
+	exit $$status
 
 # Checks of every landing
 ci:
@@ -185,3 +209,6 @@ clean-flow:
 	rm -rf $(FLOW_WORK) $(STAMPS)
 
 FORCE:
+
+# Hand-off views
+include flow/views.mk

@@ -202,9 +202,8 @@ testbench is recorded in the run records. A write needs ``apb_pprot[0]`` set.
 Hand-off views
 --------------
 
-The hand-off views are built from the routed database. The flow stops at
-placement today, so none of them exists yet, and the Makefile has no target for
-them. The views will be:
+The hand-off views are built from the routed database by ``make views``, as
+described under Building the views below. The views are:
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +231,75 @@ The hand-over holds two databases, the closed one and the one that takes the
 kit update by ECO, with their views, the pin order and the ECO script. Use the
 ECO'd views on the chip, because they carry the kit update. Whether each
 database signs off is recorded in the run records.
+
+Building the views
+------------------
+
+``make views`` writes the views into ``build/views`` from the flow's routed
+database (``6_final.odb``, ``6_final.gds`` and ``6_final.v``), so run it after
+``make final``. It stops with a message if one of these files is missing. The
+steps that read the database run one after another, each in an openroad session
+of its own with ``NUM_CORES`` threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - file
+     - how it is made
+   * - ``tcu.gds``
+     - copy of the flow's final GDS
+   * - ``tcu.v``
+     - copy of the flow's final netlist, which the flow writes without
+       physical-only cells (fillers, decaps and taps)
+   * - ``tcu_func.sdc``, ``tcu_shift.sdc``
+     - copies of the mode constraints. Both source ``/opt/signoff/sdc.tcl``,
+       which refers the port budgets to the mean clock arrival at the port
+       registers.
+   * - ``tcu.spef``
+     - extracted by OpenRCX from the routed database with the kit's rules
+       (``rcx_patterns.rules``)
+   * - ``tcu.lef``
+     - abstract written by ``write_abstract_lef``, with its obstructions
+       replaced as described below
+   * - ``tcu_SS.lib``, ``tcu_TT.lib``, ``tcu_FF.lib``
+     - timing models written by ``write_timing_model``, one for each corner
+
+The kit's extraction rules hold one process corner, so the one SPEF serves the
+SS, TT and FF timing models alike.
+
+Each timing model is written in a session that loads the Liberty of its corner
+alone, together with the single view of the fakeram macros. The session links
+``tcu.v``, reads ``tcu.spef`` and the functional constraints, and propagates the
+clocks, so the clock latency inside the block is part of every arc. It fails if
+a cell of the netlist has no Liberty, or if a driver with a load has no
+parasitics. The ``set_driving_cell`` commands are skipped while the constraints
+are read, because ``write_timing_model`` adds the driving cell of the clock port
+to every arc. The port delays, loads and derates of the constraints are left out
+of the model by OpenSTA, so you apply the chip's own. The models are of the
+functional mode, in which ``scan_en`` is held low and has no arc.
+
+The abstract that ``write_abstract_lef -bloat_occupied_layers`` writes
+obstructs each layer over the whole bounding box, notch included, and a scratch
+top with the L1 data array in the notch then fails global routing (GRT-0116).
+The views step therefore obstructs every layer that the block uses, and every
+routing layer, over the two rectangles of the L only, and adds an ``OVERLAP``
+polygon of the L. The notch has no obstruction on any layer. The supply pins
+``VDD`` and ``VSS`` are the block's M9 straps. Pins lie under the obstruction of
+their own layer, as in the tool's own abstracts.
+
+Every build reads ``tcu.lef`` back into a scratch top. A ``fakeram_256x64`` in
+the notch stands in for the L1 data array and is wired to eight pins on the
+notch faces. Four west pins go to ports, two nets cross the arms, and all are
+placed and routed in detail. The check fails if a layer leaves part of the L
+unobstructed or obstructs the notch, if a cell overlaps the L, if routing leaves
+a violation, or if a wire enters the L further than 0.3 um from its edge.
+
+Note that the kit's technology LEF has no ``OVERLAP`` layer. OpenROAD warns
+(ODB-0176) when it reads ``tcu.lef`` and ignores the polygon, and its placers
+then treat the whole bounding box as taken. In the scratch top a cell dropped
+into the notch was moved above the block by detailed placement, while routing
+used the notch. Place the L1 data array in the notch by script, with a fixed
+status, and expect no standard cells there from the placer. With a copy of the
+technology LEF that defines the ``OVERLAP`` layer, the detailed placer kept that
+cell in the notch.

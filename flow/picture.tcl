@@ -3,7 +3,8 @@
 read_db $::env(PLACED_ODB)
 file delete -force $::env(PICTURE_FILE)
 
-# Show cells, macros and pins without wires, about 500 pixels across
+# Show cells, macros and pins, about 500 pixels across
+# Signal wires are shown only when PICTURE_ROUTING is set.
 # save_image writes nothing from a session started with -gui in this build, so the
 # view is set up and saved by a script that the GUI runs when it opens.
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
@@ -20,6 +21,9 @@ set view {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::fit
+}
+if {[info exists ::env(PICTURE_ROUTING)]} {
+  append view "\ngui::set_display_controls {Shape Types/Routing/*} visible true\n"
 }
 append view "\nsave_image -resolution [expr {$width / 500.0}] $::env(PICTURE_FILE)\n"
 gui::show $view false

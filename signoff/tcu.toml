@@ -2,10 +2,14 @@
 include = "signoff/tcu.limits.toml"
 design = "design.json"
 
+# The database judged; another stage's can be named with -D stage=NAME while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/tcu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tcu/base/6_final.odb"
-gds = "build/flow/results/asap7/tcu/base/6_final.gds"
+odb = "build/flow/results/asap7/tcu/base/$stage.odb"
+gds = "build/flow/results/asap7/tcu/base/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -51,6 +55,32 @@ sources.VSS = [
   ["M9", 49.68, 125.0], ["M9", 92.88, 125.0],
   ["M9", 49.68, 175.0], ["M9", 92.88, 175.0],
 ]
+
+# Clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+reason = "asynchronous reset pins, each entering a two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request"]
+reason = "APB request level into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.address", "u_apb_regs.write", "u_apb_regs.write_data", "u_apb_regs.strobe", "u_apb_regs.protection"]
+reason = "APB payload, held while the request level is up and used only once the synchronized level is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_regs.core_ready"]
+reason = "acknowledge level and core-ready status into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data", "u_regs.error"]
+reason = "read data and error, held while the acknowledge level is up and taken only once the synchronized level is seen"
 
 [[macro]]
 name = "fakeram_256x64"

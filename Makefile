@@ -29,7 +29,7 @@ STAMP = flow/stamp.sh
 BACK = $(ORFS) NUM_CORES=$(BACK_CORES)
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) PLACED_ODB=$(CURDIR)/$(PLACED)
 
-.PHONY: synth outline floorplan place scan cts grt route final targets scan-shift signoff ci ci-flow model checks early timing picture picture-final clean-flow FORCE
+.PHONY: synth outline floorplan place scan cts grt route final targets scan-shift pin-order signoff ci ci-flow model checks early timing picture picture-final clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/pdn.done
@@ -177,6 +177,10 @@ ci-flow: place
 # Targets that the sign-off command does not measure
 targets: final
 	tests/targets.sh
+
+# Pin order of the routed block, kept in doc/
+pin-order: final
+	$(call RUN,pin_order) PIN_ORDER_ODB=$(RESULTS)/6_final.odb PIN_ORDER_FILE=$(CURDIR)/doc/pin_order.txt
 
 # Scan shift simulation of the final netlist
 scan-shift: final

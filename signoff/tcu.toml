@@ -56,6 +56,17 @@ sources.VSS = [
   ["M9", 49.68, 175.0], ["M9", 92.88, 175.0],
 ]
 
+# Reserved and ignored port bits
+[[allow]]
+what = "constant_output"
+names = ["pol_miss_data[61]", "pol_miss_data[62]", "pol_miss_data[63]"]
+reason = "bits 63:61 of the miss message carry the reason, which is 0 for a rule miss, the only miss the block sends"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot[1]", "apb_pprot[2]"]
+reason = "only the privileged bit of the APB protection type is used; the secure and instruction bits are ignored"
+
 # Clock and reset crossings
 [[crossing]]
 scheme = "synchroniser"

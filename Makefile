@@ -86,7 +86,7 @@ $(STAMPS)/route.hash: $(STAMPS)/grt.done FORCE
 	@STAMP_EXTRA="$(ROUTE_STEPS) $(BACK_CORES)" $(STAMP) $@ $(STAMPS)/grt.hash "Detailed"
 
 $(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
-	@STAMP_EXTRA="$(FINAL_STEPS)" $(STAMP) $@ $(STAMPS)/route.hash "Final" flow/layer_rc.tcl
+	@STAMP_EXTRA="$(FINAL_STEPS)" $(STAMP) $@ $(STAMPS)/route.hash "Final" flow/final_pre.tcl
 
 # Stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash

@@ -60,7 +60,7 @@ export PDN_TCL = $(TCU_ROOT)/flow/pdn.tcl
 # The report's drop analysis of VSS stops where check_power_grid finds the VSS rails
 # unconnected (run 13), which would end the stage before the GDS. The report
 # analyzes VDD alone, and sign-off analyzes both nets.
-export PRE_FINAL_REPORT_TCL = $(TCU_ROOT)/flow/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(TCU_ROOT)/flow/final_pre.tcl
 export GND_NETS_VOLTAGES =
 
 # Placement

@@ -1,6 +1,0 @@
-# Feed layer resistance
-
-# The platform gives M8 and M9 no resistance, which stops the drop analysis with
-# PSM-0021 now that the grid has straps there. Take the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3

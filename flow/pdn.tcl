@@ -20,7 +20,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # cross an M6 strap of the other net. Straps over 1 um wide need 1 um between them.
 # An M8 pair in every other gap keeps the M5 straps in the macro channels short,
 # where the M6 straps stop at the macros.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 1.4
+# The pair spans 4.2 um of a 4.73 um gap, so the offset leaves about 0.26 um to
+# each M6 pair. pdngen drops a whole stack that would cross an M6 strap of the
+# other net, and at an offset of 1.4 um it dropped every VSS stack of the core grid.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.1
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
 
 # Vias between the grid layers

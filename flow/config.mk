@@ -89,7 +89,11 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 5
 
 # Global route
+# Repair at global route leaves a fifth of the slew and load limits spare, because
+# extraction after detailed routing put 65 pins over the slew limit (run 13).
 export SKIP_ANTENNA_REPAIR = 1
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Detailed route
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -28,11 +28,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 
 
 # Vias between the grid layers
 # pdngen's own cut pitch is narrower than the deck's V6 spacing and V8 rules allow,
-# so the stacks from M5 to M8 and from M8 to M9 take a wider one.
+# so the stacks from M5 to M8 and from M8 to M9 take a wider one. A stack to M8 is
+# held to eight rows of cuts, because its pads on M6, a horizontal layer, may be
+# at most 640 nm tall (M6.W.2).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins
@@ -44,4 +46,4 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 f
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.0 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 8

@@ -1,10 +1,10 @@
 Scan chains, clock tree and routing
 ===================================
 
-Run 13 took the placed design of run 11 through scan stitching, the clock tree
-and global routing into detailed routing, with 4 threads up to the scan stage and
-8 from the clock tree on. Run 12 was its first attempt and was stopped in the
-clock tree's timing repair.
+Run 13 took the placed design of run 11 through scan stitching, the clock tree,
+global and detailed routing, fill and GDS, with 4 threads up to the scan stage
+and 8 from the clock tree on, and then through the whole sign-off. Run 12 was its
+first attempt and was stopped in the clock tree's timing repair.
 
 Scan stitching
 --------------
@@ -109,28 +109,135 @@ reports every VSS rail on M1 and M2, every M3 pad and part of the M4 pads of the
 stacks to M5 as unconnected, while VDD, built by the same commands with the same
 via definitions, passes. With the M5 straps moved so that VSS took the places of
 the VDD straps, VSS still failed and VDD still passed. The ASAP7 example design ``gcd``
-with the platform's grid passes both nets in the same build. The cause is not
-found yet. The routed database's LVS, which traces the GDS's metal and vias to
-every supply pin, will show whether the VSS stacks are open in the layout.
+with the platform's grid passes both nets in the same build. The routed design's
+LVS later showed the same VSS open, and the cause is given below.
 
 Detailed route
 --------------
 
-Detailed routing is slow to converge. The first three passes took 40, 58 and 39
-minutes on 8 threads at up to 24 GB:
+Detailed routing took 3 hours 3 minutes on 8 threads at up to 24 GB (6 minutes
+of pin access, then seven passes), and ended with no violation:
 
 .. list-table::
    :header-rows: 1
 
    * - pass
-     - violations after the pass
-   * - 0
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations after the pass
      - 19,941
-   * - 1
      - 3,343
-   * - 2
      - 2,762
+     - 58
+     - 2
+     - 2
+     - 0
+   * - minutes
+     - 40.4
+     - 58.4
+     - 39.3
+     - 27.0
+     - 8.8
+     - 0.1
+     - 1.5
 
-After pass 2, M2 end-of-line keep-out (810), M3 spacing (480) and M1 spacing
-(138) lead. The router has not written its marker file yet, so the places are
-not known.
+Passes 0 to 2 worked mostly on end-of-line keep-out on M2 and spacing on M3. The
+placed cells sit in a dense band across the west arm and along the rule banks'
+channels, with much of the L empty (runs/tcu_final.png), so the routing effort
+was local. The final report then stopped on the outline's own obstructions
+(ODB-1111), and ``flow/final_pre.tcl`` now leaves those in place when the report
+deletes obstructions.
+
+Sign-off
+--------
+
+``make signoff`` ran the whole sign-off on the routed design with ``-j 8`` and
+``--record`` (runs/signoff.csv), then the target scripts, the scan shift
+simulation and the four-state run. The command's verdict was SIGNOFF FAIL, with
+these checks failing only on pending rows that had nothing left to hold:
+gatesim, equiv, rtl, structure, crossings, placement, macros, routing, antenna,
+power, corners, parasitics, slack, constrained, exceptions and record. The rows
+are removed. Lock, design, bench, coverage, mutants, size and goals passed.
+
+.. code-block:: text
+
+   figures: setup_slack_ns=0.02363 hold_slack_ns=0.005154 power_mw=64.663 clock_skew_ns=0.0591
+            port_skew_ns=0.0232 wire_length_um=4.5373e+05 router_violations=0 drc_violations=199
+   fail drop/VDD: 2.6223 % (at most 2.5), 18.4 mV at u_tag_banks.u_bank1.u_ram (89.9, 168.048)
+   error drop/VSS: VSS is not in one piece; see the check grid
+   fail opens: 1 of 57479 nets open: VSS (port VSS on M9 at 6.480 95.040 um does not reach _43713_/VSS)
+   fail connected/VSS: 2000 pins and shapes are cut off: PHY_EDGE_ROW_0_Left_324/VSS, ...
+   fail rule/M6.W.2: 162 of 'Max. vertical width of M6 : 640nm' at (44.77, 59.08) in tcu, ...
+   fail rule/V7.M7.EN.1: 37 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (77.17, 123.10) in tcu, ...
+   fail slew/func/SS: 65 pins over; worst _72037_/A3 0.3721 ns (at most 0.32)
+   fail slew/func/TT: 101.67 ps (at most 60), u_store_buffer.g_entry[2].data[57]$_DFF_P_/CLK; 17 of 6373 pins over
+   fail input_delay/func: scan_apb_in: no [[timing.port]] gives input_ns
+
+``tests/targets.sh`` passed: utilization 55.25% over the L, SLVT 8.32% of 56,736
+cells, core register latency 314.6 to 378.1 ps at SS (skew 63.5 ps) and the SRAMs
+344.0 to 393.5 ps. ``tests/scan_shift.sh`` passed all nine chains of the final
+netlist, and ``tests/four_state.sh`` passed.
+
+Causes and fixes
+----------------
+
+VSS open. The M8 feed pair sat 0.7 um too low, so that each VSS M8 strap lay
+over a VDD M6 strap. pdngen drops a whole stack that would cross a strap of the
+other net, and dropped every stack from a core VSS M5 strap to M8: in the DEF,
+VSS has 162 such stacks, all over the SRAMs, and VDD 478. The core's VSS rails
+therefore had no path to the pins, which LVS and check_power_grid both found.
+``flow/pdn.tcl`` now puts the pair 0.26 um clear of the M6 pairs (offset 2.1 um),
+and check_power_grid then passes both nets on the floorplan.
+
+M6.W.2. A stack from M5 to M8 had as many rows of cuts as the 1.6 um M8 strap
+allows, so its M6 pad was 1.6 um tall on a horizontal layer that allows 640 nm.
+The stacks are now held to eight rows, and on the floorplan no M6 pad is over
+640 nm. The 37 V7 enclosure markers lie on the same stacks and are to be judged
+again on the next routed run.
+
+Signal slew. 65 pins at SS are over the Liberty's 320 ps once the routed wires
+are extracted, after repair at global route had met it with the estimates. The
+global route stage now repairs to a 20% slew and load margin.
+
+Clock slew. 17 register clock pins read over 60 ps at TT, on leaves of the store
+buffer's gated clocks. This is not fixed yet.
+
+VDD drop. The worst drop is 2.62%, inside the north tag bank pair, fed from 12
+bump points. The VSS fix does not change VDD. This is not fixed yet.
+
+Scan ports. signoff/tcu.toml now gives the scan ports of the functional mode
+their budgets, driver and load, and ``signoff run --only sdc`` is to confirm it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placed (run 11)
+     - routed (run 13)
+   * - setup slack, worst corner (ns)
+     - +0.060 (ideal clocks)
+     - +0.024 (SS)
+   * - hold slack, worst corner (ns)
+     - -0.001 (ideal clocks)
+     - +0.005 (FF)
+   * - standard cells
+     - 45,765
+     - 56,736
+   * - utilization over the L
+     - 51.50%
+     - 55.25%
+   * - SLVT share
+     - 9.84%
+     - 8.32%
+   * - power at TT, workload (mW)
+     - not run
+     - 64.7, of which 52.6 in the macros
+
+Not run in this record: the hand-off views were built from this database
+(``make views``), but the database is not the one to hand off, because of the
+VSS open.

@@ -11,4 +11,4 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 10,RTL (45292 cells; 6068 flops) with M8 straps at 10.8 um,3_5_place_dp; all checks passed; early sign-off PARTIAL,0.0658,0.0,-0.0069,66.95,not run,14429.0,07_placed.rst and 09_grid_drop.rst
 11,RTL at REPLAY_DEPTH 37 (48043 cells; 6373 flops),3_5_place_dp; all checks passed; early sign-off PARTIAL,0.0604,0.0,-0.0011,,not run,14813.9,10_depth_37.rst
 12,RTL at REPLAY_DEPTH 37 (48043 cells; 6373 flops),4_1_cts stopped in timing repair (scan enable timed at the core period),-0.094,-8.321,,,not run,,11_first_route.rst
-13,RTL at REPLAY_DEPTH 37 (48043 cells; 6373 flops),5_2_route in progress (2762 router violations after pass 2); setup at global route, hold and area after the clock tree,0.0113,0.0,0.020,0,2762,15874.8,11_first_route.rst
+13,RTL at REPLAY_DEPTH 37 (48043 cells; 6373 flops),6_final and GDS; full sign-off FAIL (VSS open; VDD drop 2.62%; 199 DRC markers; 65 slew and 17 clock-slew pins); sign-off figures,0.0236,0.0,0.0052,0,199,15891.6,11_first_route.rst

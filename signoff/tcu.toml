@@ -26,6 +26,16 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Scan ports in the functional mode, where the constraints give them half a period
+# of their own clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]

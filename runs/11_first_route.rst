@@ -211,7 +211,8 @@ VDD drop. The worst drop is 2.62%, inside the north tag bank pair, fed from 12
 bump points. The VSS fix does not change VDD. This is not fixed yet.
 
 Scan ports. signoff/tcu.toml now gives the scan ports of the functional mode
-their budgets, driver and load, and ``signoff run --only sdc`` is to confirm it.
+their budgets, driver and load. ``signoff run signoff/tcu.toml --only sdc`` on
+the same routed database then passed all 21 items of the check.
 
 .. list-table::
    :header-rows: 1

@@ -242,3 +242,23 @@ the same routed database then passed all 21 items of the check.
 Not run in this record: the hand-off views were built from this database
 (``make views``), but the database is not the one to hand off, because of the
 VSS open.
+
+Rerun from the grid (run 14)
+----------------------------
+
+Run 14 took the fixed grid, the eight-row stacks and the 20% repair margin from
+the power grid through global routing. ``check_power_grid`` passed both nets on
+the new floorplan database:
+
+.. code-block:: text
+
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+Placement, scan stitching and the tree gave results like run 13's (setup
++20.7 ps and 8,638 hold buffers after the tree). Global routing found no
+overflow (22.0% of the resources) and ended at setup +7.0 ps and hold +20.0 ps
+at the margin, with 520 more hold buffers, 57,162 standard cells and 55.36% over
+the L. Detailed routing was not started, since at run 13's three hours it could
+not end within the working session. The routed design of run 14 and its sign-off
+are the next work, with the VDD drop and the clock slew still to be fixed.

@@ -57,9 +57,9 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TCU_ROOT)/flow/pdn.tcl
 
 # Final report
-# The report's drop analysis of VSS stops where check_power_grid finds the VSS rails
-# unconnected (run 13), which would end the stage before the GDS. The report
-# analyzes VDD alone, and sign-off analyzes both nets.
+# The report's drop analysis stops the stage, before the GDS, on a net that is not in
+# one piece, as VSS was in run 13. The report analyzes VDD alone, so that a grid
+# fault is found by sign-off, which analyzes both nets, on a complete layout.
 export PRE_FINAL_REPORT_TCL = $(TCU_ROOT)/flow/final_pre.tcl
 export GND_NETS_VOLTAGES =
 

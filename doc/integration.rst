@@ -146,6 +146,10 @@ fit must be confirmed.
 Signals route on M1 to M7. M8 and M9 carry power, and the block's supply pins
 are its M9 straps. The block's limit for static drop (2.5% per rail) applies
 from those straps inward, so the drop in the chip grid up to them adds to it.
+The drop run assumes bumps with 16 um pads, 50 um apart on each rail, each pad
+landing on one M9 strap of its own rail. Each bump then feeds its strap at five
+points over the pad's 16 um. A top that feeds the straps at single points, or
+from fewer bumps, will see more drop than the block's sign-off.
 The drop run counts 3 mW for each 256x64 macro and 5 mW for each 256x128 macro,
 on top of the power in the macro Liberty.
 

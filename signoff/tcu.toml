@@ -49,21 +49,38 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 # Supply feed points
-# The top feeds each rail from bumps 50 um apart, a bump landing on the nearest M9
-# strap of its rail. VSS bumps sit 25 um east of the VDD bumps, and none stands over
-# the notch.
+# The top feeds each rail from bumps 50 um apart, VSS bumps east of the VDD bumps,
+# none over the notch. A bump's 16 um pad lands on the one M9 strap of its rail
+# below it, so each bump feeds five points along that strap, 4 um apart. With a
+# single point a bump (run 13), each bump's current entered the strap at one spot.
 [power]
 sources.VDD = [
-  ["M9", 30.68, 25.0], ["M9", 73.88, 25.0], ["M9", 117.08, 25.0], ["M9", 181.88, 25.0],
-  ["M9", 30.68, 75.0], ["M9", 73.88, 75.0], ["M9", 117.08, 75.0], ["M9", 181.88, 75.0],
-  ["M9", 30.68, 125.0], ["M9", 73.88, 125.0],
-  ["M9", 30.68, 175.0], ["M9", 73.88, 175.0],
+  ["M9", 30.68, 17.0], ["M9", 30.68, 21.0], ["M9", 30.68, 25.0], ["M9", 30.68, 29.0], ["M9", 30.68, 33.0],
+  ["M9", 73.88, 17.0], ["M9", 73.88, 21.0], ["M9", 73.88, 25.0], ["M9", 73.88, 29.0], ["M9", 73.88, 33.0],
+  ["M9", 117.08, 17.0], ["M9", 117.08, 21.0], ["M9", 117.08, 25.0], ["M9", 117.08, 29.0], ["M9", 117.08, 33.0],
+  ["M9", 181.88, 17.0], ["M9", 181.88, 21.0], ["M9", 181.88, 25.0], ["M9", 181.88, 29.0], ["M9", 181.88, 33.0],
+  ["M9", 30.68, 67.0], ["M9", 30.68, 71.0], ["M9", 30.68, 75.0], ["M9", 30.68, 79.0], ["M9", 30.68, 83.0],
+  ["M9", 73.88, 67.0], ["M9", 73.88, 71.0], ["M9", 73.88, 75.0], ["M9", 73.88, 79.0], ["M9", 73.88, 83.0],
+  ["M9", 117.08, 67.0], ["M9", 117.08, 71.0], ["M9", 117.08, 75.0], ["M9", 117.08, 79.0], ["M9", 117.08, 83.0],
+  ["M9", 181.88, 67.0], ["M9", 181.88, 71.0], ["M9", 181.88, 75.0], ["M9", 181.88, 79.0], ["M9", 181.88, 83.0],
+  ["M9", 30.68, 117.0], ["M9", 30.68, 121.0], ["M9", 30.68, 125.0], ["M9", 30.68, 129.0], ["M9", 30.68, 133.0],
+  ["M9", 73.88, 117.0], ["M9", 73.88, 121.0], ["M9", 73.88, 125.0], ["M9", 73.88, 129.0], ["M9", 73.88, 133.0],
+  ["M9", 30.68, 167.0], ["M9", 30.68, 171.0], ["M9", 30.68, 175.0], ["M9", 30.68, 179.0], ["M9", 30.68, 183.0],
+  ["M9", 73.88, 167.0], ["M9", 73.88, 171.0], ["M9", 73.88, 175.0], ["M9", 73.88, 179.0], ["M9", 73.88, 183.0],
 ]
 sources.VSS = [
-  ["M9", 49.68, 25.0], ["M9", 92.88, 25.0], ["M9", 157.68, 25.0], ["M9", 200.88, 25.0],
-  ["M9", 49.68, 75.0], ["M9", 92.88, 75.0], ["M9", 157.68, 75.0], ["M9", 200.88, 75.0],
-  ["M9", 49.68, 125.0], ["M9", 92.88, 125.0],
-  ["M9", 49.68, 175.0], ["M9", 92.88, 175.0],
+  ["M9", 49.68, 17.0], ["M9", 49.68, 21.0], ["M9", 49.68, 25.0], ["M9", 49.68, 29.0], ["M9", 49.68, 33.0],
+  ["M9", 92.88, 17.0], ["M9", 92.88, 21.0], ["M9", 92.88, 25.0], ["M9", 92.88, 29.0], ["M9", 92.88, 33.0],
+  ["M9", 157.68, 17.0], ["M9", 157.68, 21.0], ["M9", 157.68, 25.0], ["M9", 157.68, 29.0], ["M9", 157.68, 33.0],
+  ["M9", 200.88, 17.0], ["M9", 200.88, 21.0], ["M9", 200.88, 25.0], ["M9", 200.88, 29.0], ["M9", 200.88, 33.0],
+  ["M9", 49.68, 67.0], ["M9", 49.68, 71.0], ["M9", 49.68, 75.0], ["M9", 49.68, 79.0], ["M9", 49.68, 83.0],
+  ["M9", 92.88, 67.0], ["M9", 92.88, 71.0], ["M9", 92.88, 75.0], ["M9", 92.88, 79.0], ["M9", 92.88, 83.0],
+  ["M9", 157.68, 67.0], ["M9", 157.68, 71.0], ["M9", 157.68, 75.0], ["M9", 157.68, 79.0], ["M9", 157.68, 83.0],
+  ["M9", 200.88, 67.0], ["M9", 200.88, 71.0], ["M9", 200.88, 75.0], ["M9", 200.88, 79.0], ["M9", 200.88, 83.0],
+  ["M9", 49.68, 117.0], ["M9", 49.68, 121.0], ["M9", 49.68, 125.0], ["M9", 49.68, 129.0], ["M9", 49.68, 133.0],
+  ["M9", 92.88, 117.0], ["M9", 92.88, 121.0], ["M9", 92.88, 125.0], ["M9", 92.88, 129.0], ["M9", 92.88, 133.0],
+  ["M9", 49.68, 167.0], ["M9", 49.68, 171.0], ["M9", 49.68, 175.0], ["M9", 49.68, 179.0], ["M9", 49.68, 183.0],
+  ["M9", 92.88, 167.0], ["M9", 92.88, 171.0], ["M9", 92.88, 175.0], ["M9", 92.88, 179.0], ["M9", 92.88, 183.0],
 ]
 
 # Reserved and ignored port bits

@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 # The stages from the clock tree on run at a thread count of their own, pinned so
 # that a rerun repeats exactly.
-BACK_CORES ?= 8
+BACK_CORES ?= 12
 DESIGN_JSON ?= design.json
 
 SHELL := /usr/bin/env bash

@@ -44,6 +44,9 @@ foreach net [$block getNets] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   lappend leaves [list $net [tree_root $net] $x $y]
 }
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set um [$block getDbUnitsPerMicron]
+set macro_buffers 0
 foreach {name root} $::sram_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -64,10 +67,103 @@ foreach {name root} $::sram_clocks {
   if {$best eq ""} {
     utl::error FLW 51 "cts_post: no leaf of $root near $name"
   }
-  $pin connect $best
   puts [format "cts_post: %s on %s, driver %.1f um away" $name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    [expr {$best_distance / double($um)}]]
+
+  # Buffer a far macro at its pin
+  # Over a long wire the leaf driver's edge reaches the macro pin too slowly (104 ps
+  # at TT for 56 um), so a buffer beside the pin drives it.
+  if {$best_distance > 20 * $um} {
+    set buffer [odb::dbInst_create $block $clock_buffer clkbuf_macro_$macro_buffers]
+    set macro_net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $macro_net
+    $pin connect $macro_net
+    set macro_box [$inst getBBox]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+      set buffer_x [expr {[$macro_box xMin] - 3 * $um - [$clock_buffer getWidth]}]
+    } else {
+      set buffer_x [expr {[$macro_box xMax] + 3 * $um}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr macro_buffers
+  } else {
+    $pin connect $best
+  }
 }
+puts "cts_post: $macro_buffers macro clock buffers"
+
+# Split the widest leaves
+# A leaf buffer whose sinks spread far gives slow edges (up to 64 ps at TT against
+# 60), mostly on the store buffer's gated clocks, whose entry bits lie by their
+# byte lanes. The sink count times the spread of the sinks stands for the leaf's
+# load. Each such leaf is cut in two along its longer side, a copy of the buffer
+# drives one half, and each buffer moves to the middle of its own half. The tree's
+# dummy loads stay on the first half.
+set split_limit 450
+set splits 0
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 4} continue
+  if {[[$driver getInst] getMaster] ne $clock_buffer} continue
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [lsearch -exact $sinks $iterm] < 0 && ![string match clkload* [[$iterm getInst] getName]]} {
+      incr others
+    }
+  }
+  if {$others > 0} continue
+  set box [$net getTermBBox]
+  set spread [expr {double([$box dx] + [$box dy]) / $um}]
+  if {[llength $sinks] * $spread <= $split_limit} continue
+
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set ordered {}
+  foreach sink $sinks {
+    set sink_box [$sink getBBox]
+    set x [expr {([$sink_box xMin] + [$sink_box xMax]) / 2}]
+    set y [expr {([$sink_box yMin] + [$sink_box yMax]) / 2}]
+    lappend ordered [list [expr {$axis ? $y : $x}] $x $y $sink]
+  }
+  set ordered [lsort -real -index 0 $ordered]
+  set half [expr {[llength $ordered] / 2}]
+
+  set driver_inst [$driver getInst]
+  set input [[$driver_inst findITerm A] getNet]
+  set copy [odb::dbInst_create $block $clock_buffer clkbuf_split_$splits]
+  set copy_net [odb::dbNet_create $block clknet_split_$splits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $copy_net
+  foreach group [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]] \
+          buffer [list $driver_inst $copy] {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry key x y sink
+      incr sum_x $x
+      incr sum_y $y
+      if {$buffer eq $copy} {
+        $sink connect $copy_net
+      }
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "cts_post: split %s, %d sinks over %.1f um" [$net getName] [llength $sinks] $spread]
+  incr splits
+}
+puts "cts_post: $splits leaves split"
 
 # Buffer the new macro clock wires
 estimate_parasitics -placement

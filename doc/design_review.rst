@@ -130,8 +130,9 @@ Findings
      - Replayed checks pass a staging register behind the queue's read ports,
        and lane checks keep their six cycles. (Section Pipeline.)
      - placed timing in run 11 of the run records (worst path into the staging
-       register +0.120 ns at SS); sign-off timing of the routed design in run 13
-       (setup +0.024 ns at SS)
+       register +0.120 ns at SS); sign-off timing of the routed designs in run 13
+       (setup +0.024 ns at SS) and run 15 (no miss on the staging register;
+       one endpoint at a tag bank misses by 0.010 ns)
    * - DR-12
      - About 5,500 flip-flops grow from 0.29 to 0.36 um² each when scan flops
        replace them, about 400 um² in all, so utilization starts at 53.5%
@@ -155,8 +156,8 @@ Findings
      - minor
      - No change. The check errs on the safe side by the Liberty's figure,
        which depends on activity.
-     - sign-off static IR drop in run 13 (VDD 2.62%, over the 2.5% limit, with
-       the macro powers added)
+     - sign-off static IR drop in run 15 (VDD 2.23%, VSS 1.46%, within the 2.5%
+       limit with the macro powers added)
    * - DR-15
      - A quarter of a bounding box of about 36,000 um² is about 9,000 um², while
        a 32 KB array at fakeram density needs at least 11,000 um².

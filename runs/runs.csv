@@ -13,3 +13,4 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 12,RTL at REPLAY_DEPTH 37 (48043 cells; 6373 flops),4_1_cts stopped in timing repair (scan enable timed at the core period),-0.094,-8.321,,,not run,,11_first_route.rst
 13,RTL at REPLAY_DEPTH 37 (48043 cells; 6373 flops),6_final and GDS; full sign-off FAIL (VSS open; VDD drop 2.62%; 199 DRC markers; 65 slew and 17 clock-slew pins); sign-off figures,0.0236,0.0,0.0052,0,199,15891.6,11_first_route.rst
 14,RTL at REPLAY_DEPTH 37 (48043 cells; 6373 flops) with the M8 feed straps at 2.1 um and stacks of eight rows,5_1_grt; check_power_grid passes VDD and VSS on the floorplan; detailed routing not started,0.0070,0.0,0.0200,0,not run,15923.8,11_first_route.rst
+15,RTL at REPLAY_DEPTH 37 (48043 cells; 6373 flops) with split clock leaves; buffered far macro clocks and feed points under each bump pad,6_final and GDS; full sign-off FAIL on one setup endpoint (-10.4 ps at SS); grid; LVS; drop (VDD 2.23%); DRC; slew and clock slew pass; sign-off figures,-0.0104,-0.0104,0.0050,0,0,15921.5,12_second_route.rst

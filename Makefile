@@ -29,7 +29,7 @@ STAMP = flow/stamp.sh
 BACK = $(ORFS) NUM_CORES=$(BACK_CORES)
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) PLACED_ODB=$(CURDIR)/$(PLACED)
 
-.PHONY: synth outline floorplan place scan cts grt route final targets scan-shift pin-order signoff ci ci-flow model checks early timing picture picture-final clean-flow FORCE
+.PHONY: synth outline floorplan place scan cts grt route eco final targets scan-shift pin-order signoff ci ci-flow model checks early timing picture picture-final clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/pdn.done
@@ -38,6 +38,7 @@ scan: $(STAMPS)/scan.done
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 # ORFS steps of each stage
@@ -85,8 +86,11 @@ $(STAMPS)/grt.hash: $(STAMPS)/cts.done FORCE
 $(STAMPS)/route.hash: $(STAMPS)/grt.done FORCE
 	@STAMP_EXTRA="$(ROUTE_STEPS) $(BACK_CORES)" $(STAMP) $@ $(STAMPS)/grt.hash "Detailed"
 
-$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
-	@STAMP_EXTRA="$(FINAL_STEPS)" $(STAMP) $@ $(STAMPS)/route.hash "Final" flow/final_pre.tcl
+$(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
+	@STAMP_EXTRA="$(BACK_CORES)" $(STAMP) $@ $(STAMPS)/route.hash "" flow/views/extract.tcl flow/eco_setup.tcl flow/tcu_flow.sdc constraints/tcu_func.sdc
+
+$(STAMPS)/final.hash: $(STAMPS)/eco.done FORCE
+	@STAMP_EXTRA="$(FINAL_STEPS)" $(STAMP) $@ $(STAMPS)/eco.hash "Final" flow/final_pre.tcl
 
 # Stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -129,8 +133,19 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash
 	$(BACK) $(GRT_STEPS)
 	touch $@
 
+# The router's result is kept apart, so that the ECO always starts from it.
 $(STAMPS)/route.done: $(STAMPS)/route.hash
 	$(BACK) $(ROUTE_STEPS)
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	touch $@
+
+# The setup ECO swaps cells on the routed design in place and writes the result
+# under the router's name, which the fill step reads. Its parasitics are extracted
+# in a session of their own.
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	$(BACK) run RUN_SCRIPT=$(CURDIR)/flow/views/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
+	  VIEWS_ODB=$(RESULTS)/5_2_route_drt.odb VIEWS_SPEF=$(RESULTS)/5_2_route_eco.spef
+	$(BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=eco_setup
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash

@@ -149,4 +149,44 @@ nine chains of the final netlist, and ``tests/four_state.sh`` passed.
      - 3 h 3 min, 8 threads
      - 2 h 38 min, 12 threads
 
-Not run in this record: the ECO for the setup miss.
+Setup ECO (run 16)
+------------------
+
+``flow/eco_setup.tcl`` runs as its own stage (``make eco``) on the router's
+result, which the route stage now keeps as ``5_2_route_drt.odb``. It extracts the
+routed wires with the kit's rules and reads the SPEF into each corner, then
+swaps the logic cells of the worst path to SLVT until every path clears a 10 ps
+margin. A swap keeps the cell's footprint and pins, and the script stops if any
+cell moved, changed width or was added. Its extraction read the same worst
+setup slack as sign-off:
+
+.. code-block:: text
+
+   eco_setup: before the swaps
+   worst slack max -10.4
+   worst slack min 4.1
+   eco_setup: round 1, worst slack -10.4 ps, 8 cells swapped
+   eco_setup: after the swaps
+   worst slack max 23.3
+   worst slack min 4.1
+   eco_setup: _51403_ OR3x4_ASAP7_75t_R -> OR3x4_ASAP7_75t_SL
+   eco_setup: 8 cells swapped, none moved
+
+The eight cells are the two buffers and six gates of the failing path. The
+hold buffers in front of the SRAM keep their threshold.
+
+Run 16 then took the ECO's database through fill, GDS and sign-off. Slack,
+clocks, electrical, gatesim, power, constrained, exceptions and sdc passed, and
+the sign-off run was stopped after them. LVS failed on wires that the database
+had and the GDS lacked:
+
+.. code-block:: text
+
+   fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS: on M2 at
+        9.114 36.603 um, on M2 at 70.674 40.077 um, ... and 5 more
+
+The ECO had extracted the parasitics in the session that wrote the database, and
+extraction drops the router's patches. ``make eco`` now extracts the SPEF in a
+session of its own (``flow/views/extract.tcl`` on the router's database) and
+the ECO session only reads it. The rerun read the same slack before and after
+the swaps and swapped the same eight cells.

@@ -190,3 +190,22 @@ extraction drops the router's patches. ``make eco`` now extracts the SPEF in a
 session of its own (``flow/views/extract.tcl`` on the router's database) and
 the ECO session only reads it. The rerun read the same slack before and after
 the swaps and swapped the same eight cells.
+
+Sign-off after the ECO (run 17)
+-------------------------------
+
+Run 17 took the database of the two-session ECO through fill and GDS, and ran
+the whole sign-off with ``-j 12`` and ``--record``, with the target scripts, the
+scan shift simulation and the four-state run beside it. A first sign-off run of
+this database failed only on the LVS row of signoff/pending, which had nothing
+left to hold, and was stopped. With the row removed, the second run gave:
+
+.. code-block:: text
+
+   figures: setup_slack_ns=0.023251 hold_slack_ns=0.005037 power_mw=64.656 ir_drop_pct=2.2267
+            clock_slew_ps=49.832 clock_skew_ns=0.05924 port_skew_ns=0.02619 drc_violations=0
+            router_violations=0
+   SIGNOFF PASS tcu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``tests/targets.sh`` passed with an SLVT share of 8.33% of 57,075 cells, and
+``tests/scan_shift.sh`` and ``tests/four_state.sh`` passed.

@@ -9,8 +9,8 @@ tcu,exceptions,14
 tcu,hold_slack_ns,0.005037
 tcu,max_delays_ns,1.111
 tcu,period_ns,1.111
-tcu,power_mw,64.6563
-tcu,setup_slack_ns,-0.010438
+tcu,power_mw,64.6564
+tcu,setup_slack_ns,0.023251
 tcu,synth_cells,48035
 tcu,timed_endpoints,27914
 tcu,wire_length_um,449529

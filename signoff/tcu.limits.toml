@@ -98,3 +98,8 @@ min = 3.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+# Outline frozen at RTL freeze: the bounding box of the L, 207.36 by 190.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 39415

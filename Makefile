@@ -156,7 +156,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 # nothing, no illegal macro and no open supply pin, in either mode.
 $(STAMPS)/checked.done: $(STAMPS)/checked.hash
 	$(call RUN,flow_checks) CHECK_SDC=$(CURDIR)/constraints/tcu_func.sdc
-	$(call RUN,flow_checks) CHECK_SDC=$(CURDIR)/constraints/tcu_shift.sdc CHECK_FREE_PORTS=scan_en
+	$(call RUN,flow_checks) CHECK_SDC=$(CURDIR)/constraints/tcu_shift.sdc
 	touch $@
 
 # Outline sizing from the synthesized netlist

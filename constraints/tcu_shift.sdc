@@ -6,11 +6,6 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 33 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
-# Mode
-# Hold scan shift on, so that every scan flop takes its scan input and every clock
-# gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -35,7 +30,7 @@ set apb_clock [at_mean_arrival pclk]
 set core_inputs [get_ports {req*_valid req*_word[*] req*_opclass[*] req*_ptr_tag[*] \
   req*_val_tag[*] req*_id[*] line_fill_valid line_fill_index[*] line_fill_tags[*] \
   line_evict_valid line_evict_index[*] line_evict_tags_ready pol_miss_credit \
-  pol_fill_valid pol_fill_data[*] scan_en scan_in[*]}]
+  pol_fill_valid pol_fill_data[*] scan_in[*]}]
 set core_outputs [get_ports {req*_ready rsp* line_fill_ready line_evict_ready \
   line_evict_tags_valid line_evict_tags[*] pol_miss_valid pol_miss_data[*] \
   pol_fill_credit scan_out[*]}]
@@ -53,6 +48,14 @@ set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
+# Scan enable
+# scan_en is timed as data in this mode, from its port to the scan flops' SE pins and
+# the clock gates' test enables, so that the change between shift and capture is
+# checked. Its budget is against clk, and the tester pulses both shift clocks on one
+# edge, so the APB domain's scan flops take it against that edge too.
+set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+
 # Resets
 # OpenSTA takes an endpoint as constrained only when its start has a clock, so each
 # reset is referred to the clock of its own synchronizer.
@@ -68,12 +71,15 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # The APB request level enters the core domain through a tcu_sync synchronizer, and
 # its payload is held while the level is up. Bound these paths to one core period so
 # that the payload settles before the synchronized level can use it.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 # The APB and core clocks are asynchronous, so a hold check between them has no meaning.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]
 # The acknowledge level and the core-ready status enter the APB domain through tcu_sync
 # synchronizers, and the read data is held while the acknowledge is up. Bound these
 # paths to one core period, for the same reason.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 # The core and APB clocks are asynchronous, so a hold check between them has no meaning.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]
+
+# The crossing exceptions start at registers, so that they leave scan_en, which
+# reaches the registers of both domains, to its own checks.

@@ -31,15 +31,8 @@ foreach line [split $sdc_messages "\n"] {
 }
 
 # Look for unconstrained endpoints and other gaps in the constraints
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave
-# every gated register of the shift mode unclocked. Free scan_en for this search, so
-# that the gated registers count. Sign-off times them with scan_en held.
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-if {[info exists ::env(CHECK_FREE_PORTS)]} {
-  unset_case_analysis [get_ports $::env(CHECK_FREE_PORTS)]
-  puts "flow_checks: $::env(CHECK_FREE_PORTS) left free for the endpoint search"
-}
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_messages [string trim [sta::redirect_string_end]]

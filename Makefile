@@ -29,7 +29,7 @@ STAMP = flow/stamp.sh
 BACK = $(ORFS) NUM_CORES=$(BACK_CORES)
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) PLACED_ODB=$(CURDIR)/$(PLACED)
 
-.PHONY: synth outline floorplan place scan cts grt route eco final targets scan-shift pin-order signoff ci ci-flow model checks early timing picture picture-final clean-flow FORCE
+.PHONY: synth outline floorplan place scan cts grt route eco final targets hold-report scan-shift pin-order signoff ci ci-flow model checks early timing picture picture-final clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/pdn.done
@@ -196,6 +196,14 @@ targets: final
 # Pin order of the routed block, kept in doc/
 pin-order: final
 	$(call RUN,pin_order) PIN_ORDER_ODB=$(RESULTS)/6_final.odb PIN_ORDER_FILE=$(CURDIR)/doc/pin_order.txt
+
+# Hold buffers of the signed-off database, with the last sign-off run's parasitics
+SIGNOFF_PARASITICS ?= build/signoff/tcu/parasitics
+hold-report:
+	for corner in FF SS; do \
+	  HOLD_ODB=$(RESULTS)/6_final.odb HOLD_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef HOLD_CORNER=$$corner \
+	    openroad -no_splash -threads $(NUM_CORES) -exit flow/report_hold_buffers.tcl || exit 1; \
+	done
 
 # Scan shift simulation of the final netlist
 scan-shift: final

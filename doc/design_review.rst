@@ -227,3 +227,63 @@ Second reading
      - The interlock covers the input buffer, stages 2 to 5, the write register
        and the queue. (Section Line-tag port.)
      - test=line, model/pipeline.m
+
+Closure review
+--------------
+
+The signed-off database of run 17 was reviewed as a hand-off to chip
+integration. Each finding below names its failing case and the run or test that
+now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - CR-1
+     - Both modes held ``scan_en`` constant by case analysis, so no sign-off run
+       timed the port to the SE pins of the scan flops and the clock gates'
+       test enables. A scan-enable tree slower than the 6 ns left after the
+       port budget at SS, or one that races the shift clock at FF, would have
+       passed, and the change from shift to capture would fail on the tester.
+     - serious
+     - The ``shift`` mode times ``scan_en`` as data against the 10 ns shift
+       clock with the 4 ns budget and no case analysis, and the crossing
+       exceptions start at registers. ``func`` keeps the case analysis. Worst
+       slack on the 6,424 endpoints: setup +3.957 ns at SS, hold +0.024 ns at
+       FF. The routed database needed no change.
+     - sign-off timing group on run 17's database, run record 14
+   * - CR-2
+     - 9,042 of the 57,075 cells are hold buffers, more than the block has
+       scan flops, and whether they make the dense band that slowed detailed
+       routing was not known.
+     - serious
+     - No flow change. A query of the database classes them: 5,989 on scan
+       hops, 1,734 on SRAM inputs, 105 between registers, 1,209 on input
+       ports. The 20 ps repair margin puts a buffer on nearly every scan hop,
+       and about 4,764 buffers serve that margin alone, by estimate. The
+       recovery is a later job that repairs the SI pins after detailed routing
+       with extracted parasitics and a smaller margin.
+     - ``make hold-report``, run record 13
+   * - CR-3
+     - Sign-off reads hold +0.005 ns at FF. Flat timing at the chip top, with
+       eight copies on one clock network, reads hold inside a block a few
+       picoseconds worse than the block alone.
+     - minor
+     - The worst hold endpoints are scan inputs and scan hops (5.04 to
+       11 ps), then tag bank write data (11.20 ps). The integration notes give
+       the block's hold margin by interface and what the top must hold at the
+       clock pin.
+     - ``make hold-report``, run record 13, integration notes
+   * - CR-4
+     - The README's figures came from several runs and commits, and the views
+       were built from run 15's database, not the signed-off one.
+     - minor
+     - One ``make signoff`` run on the signed-off database gives every figure of
+       the README's table, with the target scripts and the scan shift
+       simulation in series, and ``make views`` is built from that database.
+     - run 18

@@ -112,6 +112,58 @@ driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF.
 samples it as it does a result. The policy link has the largest budget because
 it runs to the far side of the tile.
 
+In scan shift, ``scan_en`` is timed as data with its 4 ns budget against
+``clk``, into the scan flops and clock gates of both domains. Pulse ``clk`` and
+``pclk`` from one tester edge, so that the APB domain's scan flops see
+``scan_en`` against that edge too. The functional mode holds ``scan_en`` low.
+
+Hold margin at the boundary
+---------------------------
+
+Every input is checked for hold with no delay outside, counted from the mean
+clock arrival at the block's registers. That arrival is 184.2 ps after the edge
+at the ``clk`` pin at FF and 318.6 ps at SS. The block's worst hold slack is
++5.04 ps at FF in the functional mode, on the path from ``scan_in[4]`` to the
+first flop of its chain. The other scan inputs follow at 7.55 and 9.34 ps. Inside
+the block the smallest hold slacks are on scan hops between flops (10.95 ps and
+up) and on the write data of the tag banks (11.20 ps and up), where the fakeram
+asks for 50 ps of hold. These figures come from ``make hold-report`` on run 17's
+signed-off database, with the sign-off run's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - inputs
+     - worst hold slack at FF, functional mode
+   * - request lanes (``req*``)
+     - 18.16 ps
+   * - line-tag port (``line_*``)
+     - 15.68 ps
+   * - policy link (``pol_*``)
+     - 19.73 ps
+   * - APB (``apb_*``)
+     - 21.98 ps
+   * - scan inputs (``scan_in*``, ``scan_apb_in``)
+     - 5.04 ps
+
+The slack of an interface is what the chip top can spend. A register outside
+that launches into the block may clock earlier than the block's capture time
+(the arrival at its ``clk`` pin plus 184.2 ps at FF) by no more than its own
+minimum delay to the port plus that slack. For the scan inputs this leaves
+5 ps beyond the delay outside, so drive them from registers clocked at or after
+the block's mean register arrival, or add delay outside. The figures include the
+8 ps hold uncertainty, so do not count it again.
+
+The margins stand for the clock as sign-off drove it, with the ``clk`` pin driven
+by a ``BUFx2_ASAP7_75t_R``. Drive each copy's ``clk`` pin with an edge at least
+as sharp, and time the top with common-path pessimism removal, so that the
+block's tree keeps the skew that it was signed off with. Flat timing at the top,
+with eight copies on one clock network, can read hold inside a block a few
+picoseconds worse than the block alone, which is about the whole margin of the
+scan inputs. Time the top flat with each copy's SPEF before the chip is signed
+off.
+
 Floorplan and the notch
 -----------------------
 

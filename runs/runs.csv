@@ -16,3 +16,4 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 15,RTL at REPLAY_DEPTH 37 (48043 cells; 6373 flops) with split clock leaves; buffered far macro clocks and feed points under each bump pad,6_final and GDS; full sign-off FAIL on one setup endpoint (-10.4 ps at SS); grid; LVS; drop (VDD 2.23%); DRC; slew and clock slew pass; sign-off figures,-0.0104,-0.0104,0.0050,0,0,15921.5,12_second_route.rst
 16,run 15 routed database with the setup ECO (8 cells to SLVT; extraction in the writing session),6_final and GDS; sign-off stopped after the timing; clock and LVS checks: slack passes; LVS fails on 10 M2 router patches missing from the GDS,passed (not recorded),passed (not recorded),passed (not recorded),0,not run,15921.5,12_second_route.rst
 17,run 15 routed database with the setup ECO (8 cells to SLVT; extraction in its own session),6_final and GDS; full sign-off PASS with signoff/pending empty; sign-off figures,0.0233,0.0,0.0050,0,0,15921.5,12_second_route.rst
+18,run 17 database unchanged; locked outline goal; scan_en timed in the shift mode,6_final and GDS; full sign-off PASS (28 checks) then targets; scan shift and four-state in series; views rebuilt,0.0233,0.0,0.0050,0,0,15921.5,15_closure_signoff.rst

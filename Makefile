@@ -29,7 +29,7 @@ STAMP = flow/stamp.sh
 BACK = $(ORFS) NUM_CORES=$(BACK_CORES)
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) PLACED_ODB=$(CURDIR)/$(PLACED)
 
-.PHONY: synth outline floorplan place scan cts grt route eco final targets hold-report scan-shift pin-order signoff ci ci-flow model checks early timing picture picture-final clean-flow FORCE
+.PHONY: synth outline floorplan place scan cts grt route eco final targets hold-report scan-shift pin-order signoff signoff-closed signoff-eco ci ci-flow model checks early timing picture picture-final clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/pdn.done
@@ -210,22 +210,40 @@ scan-shift: final
 	tests/scan_shift.sh
 
 # Full sign-off from the committed files
-# Every part runs even when an earlier one fails, so that one build gives every
-# miss. The command's record goes to runs/signoff.csv.
-signoff: final
+# The closed database is signed off, then the kit update is taken by ECO and the
+# ECO'd database is signed off against the same limits. Every part runs even when
+# an earlier one fails, so that one build gives every miss. The command's records
+# go to runs/signoff.csv.
+# A release run (make signoff RELEASE=1) adds the command's release bars.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) --record $(if $(RELEASE),--release)
+signoff:
 	status=0; \
-	signoff run signoff/tcu.toml -j $(BACK_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory signoff-closed || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-closed: final
+	status=0; \
+	signoff run signoff/tcu.toml $(SIGNOFF_FLAGS) || status=1; \
 	tests/targets.sh || status=1; \
 	tests/scan_shift.sh || status=1; \
 	tests/four_state.sh || status=1; \
 	exit $$status
 
 # Checks of every landing
+# The sign-off command's checks and the four-state run go beside the flow, each on
+# its own pinned thread count, and print their log when both have ended.
 ci:
-	signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
-	tests/four_state.sh
-	$(MAKE) --no-print-directory ci-flow
-	@echo "ci: 4 passed, 0 failed"
+	@mkdir -p build
+	status=0; \
+	( signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci && \
+	  tests/four_state.sh ) > build/ci_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory ci-flow || status=1; \
+	wait $$checks || status=1; \
+	cat build/ci_checks.log; \
+	if [ $$status -ne 0 ]; then echo "ci: failed"; exit 1; fi; \
+	echo "ci: sign-off checks, four-state run and flow checks passed"
 
 # Protocol models and the reference model's self-test, outside CI
 model:
@@ -239,3 +257,4 @@ FORCE:
 
 # Hand-off views
 include flow/views.mk
+include flow/eco.mk

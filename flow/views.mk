@@ -70,3 +70,9 @@ $(VIEWS)/tcu_%.lib: $(VIEWS)/tcu.v $(VIEWS)/tcu.spef constraints/tcu_func.sdc fl
 	$(call VIEWS_RUN,timing_model,timing_model_$*) CORNER=$(VIEWS_CORNER_$*) VIEWS_CORNER=$* \
 	  VIEWS_NETLIST=$(CURDIR)/$(VIEWS)/tcu.v VIEWS_SPEF=$(CURDIR)/$(VIEWS)/tcu.spef \
 	  VIEWS_SDC=$(CURDIR)/constraints/tcu_func.sdc VIEWS_LIB=$(CURDIR)/$@
+
+# Views of the ECO'd database, extracted with the kit update's rules
+.PHONY: views-eco
+views-eco: $(STAMPS)/eco_final.done
+	$(MAKE) --no-print-directory views VIEWS=build/views_eco VIEWS_SOURCE=$(ECO_RESULTS)/6_final \
+	  RCX_RULES=$(CURDIR)/$(KIT)/rcx_kit_update.rules

@@ -284,9 +284,47 @@ described under Building the views below. The views are:
        budgets above
 
 The hand-over holds two databases, the closed one and the one that takes the
-kit update by ECO, with their views, the pin order and the ECO script. Use the
-ECO'd views on the chip, because they carry the kit update. Whether each
-database signs off is recorded in the run records.
+kit update by ECO, with their views, the pin order (doc/pin_order.txt) and the
+ECO scripts (flow/eco.mk and flow/eco/). ``make views`` writes the closed
+database's views to build/views and ``make views-eco`` the ECO'd database's to
+build/views_eco. Whether each database signs off is recorded in the run records.
+
+Kit update
+----------
+
+The kit update bans every AND-OR and OR-AND cell of four or more inputs and
+every SLVT cell of the smallest drive of its family, and raises wire capacitance
+by 10% on M2 to M7. The ECO'd database takes it. In it each banned compound cell
+is two or three allowed cells of the same function, each banned SLVT cell is the
+LVT cell of the same footprint, and the nets of the changed cells are routed
+again. The outline, pins and pin order, the SRAM placement, the clock tree and
+the supply grid are the closed database's. The 13 dummy loads of the clock tree
+are the one change to the tree, each the LVT cell of the same footprint in the
+same place. Its SPEF and Liberty views are extracted with the update's rules.
+
+Place the ECO'd database once it signs off, because it carries the update. Until
+then the closed database is the signed-off one, timed with the kit's rules from
+before the update. Its figures under the update are in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ECO'd database
+     - SS
+     - TT
+     - FF
+   * - mean clock arrival at the port registers, from the ``clk`` pin
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - worst hold slack, functional mode
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+The supply feed is the same as the closed database's: five points 4 um apart
+along the M9 strap under each bump's 16 um pad, 12 bumps a rail.
 
 Building the views
 ------------------

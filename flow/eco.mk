@@ -43,7 +43,7 @@ $(STAMPS)/eco_replace.hash: $(STAMPS)/eco_extract.done FORCE
 	  "Global" flow/eco/kit_replace.tcl flow/eco/kit_common.tcl flow/tcu_flow.sdc constraints/tcu_func.sdc
 
 $(STAMPS)/eco_route.hash: $(STAMPS)/eco_replace.done FORCE
-	@STAMP_EXTRA="$(KIT_CORES)" $(STAMP) $@ $(STAMPS)/eco_replace.hash "" flow/eco/kit_route.tcl
+	@STAMP_EXTRA="$(KIT_CORES) $(KIT_UNROUTE_PINS)" $(STAMP) $@ $(STAMPS)/eco_replace.hash "" flow/eco/kit_route.tcl
 
 $(STAMPS)/eco_fix.hash: $(STAMPS)/eco_route.done FORCE
 	@STAMP_EXTRA="$(KIT_CORES) $(KIT_FIX_MARGIN)" $(STAMP) $@ $(STAMPS)/eco_route.hash "" \
@@ -80,9 +80,13 @@ $(STAMPS)/eco_replace.done: $(STAMPS)/eco_replace.hash
 	touch $@
 
 # Route the changed nets
+# The router stopped twice in its third pass with DRT-1231 on the scan input of
+# this flop, an untouched net that it had ripped up (runs 19 and 20), so that net
+# is routed from the start.
+KIT_UNROUTE_PINS := u_regs.counter[0][164]:SI
 $(STAMPS)/eco_route.done: $(STAMPS)/eco_route.hash
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco/kit_route.tcl RUN_LOG_NAME_STEM=kit_route \
-	  KIT_ROUTE_IN=5_eco_1_replace.odb KIT_ROUTE_OUT=5_2_route_drt
+	  KIT_ROUTE_IN=5_eco_1_replace.odb KIT_ROUTE_OUT=5_2_route_drt KIT_UNROUTE_PINS='$(KIT_UNROUTE_PINS)'
 	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	touch $@
 

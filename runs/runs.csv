@@ -17,3 +17,5 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 16,run 15 routed database with the setup ECO (8 cells to SLVT; extraction in the writing session),6_final and GDS; sign-off stopped after the timing; clock and LVS checks: slack passes; LVS fails on 10 M2 router patches missing from the GDS,passed (not recorded),passed (not recorded),passed (not recorded),0,not run,15921.5,12_second_route.rst
 17,run 15 routed database with the setup ECO (8 cells to SLVT; extraction in its own session),6_final and GDS; full sign-off PASS with signoff/pending empty; sign-off figures,0.0233,0.0,0.0050,0,0,15921.5,12_second_route.rst
 18,run 17 database unchanged; locked outline goal; scan_en timed in the shift mode,6_final and GDS; full sign-off PASS (28 checks) then targets; scan shift and four-state in series; views rebuilt,0.0233,0.0,0.0050,0,0,15921.5,15_closure_signoff.rst
+19,kit update ECO on run 17 database: 7869 compound cells decomposed into 16208; 3756 SLVT cells to LVT; 17 repair buffers,no routed database written; detailed route stopped in its third pass at DRT-1231 (22695 violations after the first),,,,0,not run,,16_kit_update.rst
+20,as run 19 with pin access found again before routing,no routed database written; detailed route stopped in its third pass at DRT-1231 on the same pin (23369 then 1812 violations),,,,0,not run,,16_kit_update.rst

@@ -4,6 +4,31 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(KIT_ROUTE_IN) ../base/6_final.sdc
 set block [ord::get_db_block]
 
+# Take the wires off the nets of the listed pins
+# The router stops with DRT-1231 when a later pass rips up an untouched net whose
+# pin then finds no access point. Routed from the start, such a net gets one. A
+# pin is named by the start of its instance's name, without escapes, and the
+# pin's name.
+foreach entry [split $::env(KIT_UNROUTE_PINS)] {
+  if {$entry eq ""} continue
+  lassign [split $entry :] prefix pin
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [string map {\\ ""} [$inst getName]]] != 0} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "kit_route: wires taken off [[$iterm getNet] getName] of [$inst getName]/$pin"
+    incr found
+  }
+  if {$found != 1} {
+    utl::error FLW 131 "kit_route: $entry names $found pins, not one"
+  }
+}
+
 # Count the nets left to route
 set open_nets 0
 foreach net [$block getNets] {
@@ -12,12 +37,6 @@ foreach net [$block getNets] {
   }
 }
 puts "kit_route: $open_nets nets to route"
-
-# Find pin access again for every instance
-# The closed database's access points were found beside the old neighbours. An
-# untouched pin whose neighbour is new can lose them, and the router then stops
-# with DRT-1231 when it rips that pin's net up to clear a violation.
-pin_access
 
 # Route the open nets globally
 # The global router leaves the nets that still have wires as they are.

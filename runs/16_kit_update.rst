@@ -1,0 +1,188 @@
+Kit update by ECO on the closed database
+========================================
+
+The kit update bans every AND-OR and OR-AND cell of four or more inputs and every
+SLVT cell of the smallest drive, and raises wire capacitance by 10% on M2 to M7.
+The ECO takes it on the closed database of runs 15, 17 and 18 (its
+``6_final.odb``), whose RTL, constraints and flow scripts stay as they are.
+
+Kit update inputs
+-----------------
+
+``make kit`` derives the update at build time under build/eco. The banned list
+comes from the SS Liberty of the three flavours by query. A compound cell is one
+whose function is a sum of products or a product of sums with at least one group
+of two or more inputs, and the names confirm the reading (AO, AOI, OA, OAI,
+A2O1A1I, A2O1A1O1I, O2A1O1I). Of the smallest SLVT drive, the stricter reading is
+taken: the smallest drive of each family of one function at several drives,
+which bans AO21x1, BUFx2 and OR2x2 in SLVT as well as every xp33 cell.
+
+.. code-block:: text
+
+   banned_cells: 202 RVT, 202 LVT, 202 SLVT cells
+   plan_replacements: 201 masters decomposed, 45 swapped, 0 without a replacement
+   plan_replacements: every decomposition was checked against the banned cell's function over all inputs
+   scale_rc: rules 1845 rows scaled by 1.1
+
+That is 246 banned masters: 201 compound cells and the smallest SLVT drive of 94
+families, 49 of them counted under both rules. A compound cell is replaced by
+two or three allowed cells, with one plan for each input group, so that the
+group on the latest input can stay on the last stage. The most used plans:
+
+.. list-table::
+   :header-rows: 1
+
+   * - banned master
+     - instances
+     - replacement (latest input on the last cell)
+   * - ``OA22x2_ASAP7_75t_R``
+     - 2,391
+     - ``OR2x2`` and ``OA21x2``
+   * - ``OA211x2_ASAP7_75t_R``
+     - 2,161
+     - ``AND2x2`` and ``OA21x2``, or ``OA21x2`` and ``AND2x2``
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1,865
+     - ``OR2x2`` and ``OAI21x1``
+   * - ``OA222x2_ASAP7_75t_R``
+     - 340
+     - ``OR2x2`` and two ``OA21x2``
+   * - ``AO32x1_ASAP7_75t_R``
+     - 259
+     - ``AND3x1`` and ``AO21x1``
+   * - ``OR2x2_ASAP7_75t_SL`` and 12 more smallest SLVT drives
+     - 3,756
+     - the LVT cell of the same footprint
+
+``make kit-check`` extracts the closed database twice, with the kit's rules and
+with the update's, and compares one net with wire on all six layers:
+
+.. code-block:: text
+
+   check_rc_scale: net _23726_
+     layer segments     C kit fF     C new fF    ratio    R kit ohm    R new ohm
+     M2          36       2.3519       2.5871  1.10000      377.052      377.052
+     M3          51       5.2589       5.7848  1.10000      962.357      962.357
+     M4          40      13.8253      15.2078  1.10000     1292.622     1292.622
+     M5          20      10.0098      11.0108  1.10000     1210.487     1210.487
+     M6           5       3.1076       3.4183  1.10000      187.221      187.221
+     M7           1       0.0340       0.0374  1.10000        2.802        2.802
+     via        160       0.0000       0.0000  1.00000     2534.200     2534.200
+   check_rc_scale: PASS wire capacitance on M2 to M7 rose by a factor of 1.10, the rest is unchanged
+
+Given the kit's rules in place of the update's, the same check fails:
+
+.. code-block:: text
+
+     M7: FAIL capacitance ratio 1.00000 is not 1.10 within 0.5%
+     FAIL M2-M7 capacitance ratio 1.00000 is not 1.10 within 0.5%
+   check_rc_scale: FAIL 14 findings
+
+No signal wire of this block lies on M1, so the check shows that M1 has nothing
+to move rather than that its rules stayed equal.
+
+Baseline
+--------
+
+The closed database holds 11,625 banned instances of 59 masters: 7,869
+compound cells of 46 masters and 3,756 smallest SLVT drives of 13 masters. The
+largest are ``OA22x2_ASAP7_75t_R`` (2,391), ``OA211x2_ASAP7_75t_R`` (2,161),
+``OAI22x1_ASAP7_75t_R`` (1,865) and ``OR2x2_ASAP7_75t_SL`` (1,489). No sequential
+or clock master of the list is used, except the 13 ``CKINVDCx5p33`` dummy loads
+of the clock tree, which are SLVT.
+
+``make eco-baseline`` timed the closed database, unchanged, with the update's
+extraction (``signoff/tcu_eco.toml`` with ``-D variant=base``, timing group
+only). Wire capacitance rose from 78.93 pF to 86.82 pF, and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closed, kit's rules (run 18)
+     - closed, update's rules
+   * - setup at SS
+     - +0.023 ns
+     - -0.00007 ns (one endpoint, a tag bank write data pin)
+   * - hold at FF
+     - +0.005 ns
+     - +0.007 ns
+   * - slew
+     - pass
+     - 4 pins over the 0.32 ns limit at SS, worst 0.3365 ns
+   * - shift mode
+     - setup +0.352 ns, hold +0.005 ns
+     - setup +0.337 ns, hold +0.007 ns
+
+So the raised capacitance alone costs about 23 ps of setup and four slew pins,
+and the rest of the ECO is the replacement of the banned cells.
+
+Replacement and repair
+----------------------
+
+``make eco-replace`` reads the closed database with the update's extraction,
+picks each decomposition by the slack of the banned cell's inputs, and replaces
+the cells. It then repairs slew, load, setup at SS (15 ps margin) and hold at FF
+(8 ps margin), with the banned cells and the flow's own dont-use cells barred,
+and legalizes the new and resized cells with every other cell locked:
+
+.. code-block:: text
+
+   kit_replace: 7869 cells decomposed into 16208, 3756 swapped
+   [INFO RSZ-0038] Inserted 13 buffers in 12 nets.
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   kit: legalizing 16226 cells, 49205 locked
+   delta HPWL                    1 %
+   kit_replace: 16226 cells new or changed, wires taken off 17714 nets
+
+The swaps keep the footprint and the pins, so their wires stay. The repair reads
+the extraction for every net. A net that the replacement changed keeps its
+routed wire less the removed pin, and a net that repair adds has only its pins'
+load (the resizer warns EST-0027), so the slack that this step prints is an
+estimate. Two other ways of timing the repair were tried on the same replacement
+and dropped. Estimates from placement for every net asked for 1,890 hold
+buffers, against 4 here. The estimator
+refused a mix of placement estimates and extraction (EST-0104), and the global
+router gives the resizer no tree for a net that keeps its wires (RSZ-0074).
+
+Routing
+-------
+
+The first ``make eco-route`` (run 19) routed the 26,070 open nets around the
+kept wires. Detailed routing ended its first pass with 22,695 violations, close
+to the 19,765 of the closed design's full route, and stopped 2 hours in, during
+the third pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_regs.counter\[0\]\[164\]$_SDFF_PP0_/SI does not have access point
+
+That pin belongs to an untouched net. Its access points came from the closed
+database, found beside the old neighbours, and a new neighbour took them, so the
+router stopped when it ripped the net up to clear a violation. ``kit_route.tcl``
+then ran ``pin_access`` on the edited database before routing. A query after it
+found every standard-cell pin with a preferred access point (the 1,624 pins
+without one are the SRAM pins, which the router reaches through the macros' own
+pin access). The second route (run 20) still stopped on the same pin in the
+same pass, after 1 hour 50 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 23369.
+   [INFO DRT-0199]   Number of violations = 1812.
+       Completing 70% with 1479 violations.
+   [ERROR DRT-1231] Pin u_regs.counter\[0\]\[164\]$_SDFF_PP0_/SI does not have access point
+
+The router had found access for that pin at its start, so the step did not
+address the cause, and it was taken out again. ``flow/eco.mk`` now names the pin
+in ``KIT_UNROUTE_PINS``, and ``kit_route.tcl`` takes the wires off its net before
+routing, so that the net is routed from the first pass. Run 21, with that
+change, was under way when this record was written.
+
+Not run yet
+-----------
+
+The ECO'd database has not been routed to the end, so its fix step, fill, GDS,
+sign-off, target scripts, scan shift simulation, banned-cell and frozen-grid
+checks and views have not run on it.

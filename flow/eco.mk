@@ -21,7 +21,7 @@ ECO = $(ORFS) NUM_CORES=$(KIT_CORES) FLOW_VARIANT=eco TCU_ROOT=$(CURDIR) \
   RCX_RULES=$(CURDIR)/$(KIT)/rcx_kit_update.rules \
   KIT_SETUP_MARGIN=$(KIT_SETUP_MARGIN) KIT_HOLD_MARGIN=$(KIT_HOLD_MARGIN) KIT_FIX_MARGIN=$(KIT_FIX_MARGIN)
 
-.PHONY: kit kit-check eco-replace eco-route eco-fix eco-final eco-baseline
+.PHONY: kit kit-check eco-replace eco-route eco-fix eco-final eco-baseline picture-eco
 
 kit: $(STAMPS)/kit.done
 eco-replace: $(STAMPS)/eco_replace.done
@@ -122,3 +122,8 @@ signoff-eco: eco-final
 	tests/eco/check_banned.sh $(KIT)/banned_cells.txt $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v || status=1; \
 	tests/eco/check_frozen_grid.sh $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
+
+# Layout picture of the ECO'd design
+picture-eco: $(STAMPS)/eco_final.done
+	QT_QPA_PLATFORM=offscreen PLACED_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_FILE=$(CURDIR)/runs/tcu_eco_final.png \
+	  PICTURE_ROUTING=1 openroad -no_splash -exit flow/picture.tcl

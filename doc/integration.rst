@@ -315,13 +315,13 @@ before the update. Its figures under the update are in the run records.
      - TT
      - FF
    * - mean clock arrival at the port registers, from the ``clk`` pin
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - not measured yet
+     - not measured yet
+     - not measured yet
    * - worst hold slack, functional mode
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - not measured yet
+     - not measured yet
+     - not measured yet
 
 The supply feed is the same as the closed database's: five points 4 um apart
 along the M9 strap under each bump's 16 um pad, 12 bumps a rail.

@@ -177,12 +177,102 @@ same pass, after 1 hour 50 minutes:
 The router had found access for that pin at its start, so the step did not
 address the cause, and it was taken out again. ``flow/eco.mk`` now names the pin
 in ``KIT_UNROUTE_PINS``, and ``kit_route.tcl`` takes the wires off its net before
-routing, so that the net is routed from the first pass. Run 21, with that
-change, was under way when this record was written.
+routing, so that the net is routed from the first pass.
+
+Run 21, with that change, routed the 26,071 open nets in 2 hours 3 minutes on
+14 threads, at up to 29.6 GB, and ended clean. No antenna violation was found, so
+no repair round ran:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 23031.
+   [INFO DRT-0199]   Number of violations = 1904.
+   [INFO DRT-0199]   Number of violations = 1210.
+   [INFO DRT-0199]   Number of violations = 54.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+Setup fix
+---------
+
+``make eco-fix`` extracts the routed design with the update's rules in a session
+of its own and swaps threshold voltage on the worst paths, keeping every
+footprint, until each path clears 10 ps at SS. Routed, the design read -8.7 ps
+(TNS -16.9 ps). One round swapped 13 cells and left +10.1 ps of setup and
++9.6 ps of hold in the flow's timing:
+
+.. code-block:: text
+
+   kit_fix: round 1, worst slack -8.7 ps, 13 cells swapped
+   kit_fix: 13 cells swapped
+   worst slack max 10.1
+   worst slack min 9.6
+
+Note that the script visits each pin of the worst path, so a cell met twice on
+it moved two flavours, from RVT to SLVT, where one step was planned. Every such
+cell is of a drive that the update allows in SLVT.
+
+The ECO's database
+------------------
+
+``make eco-final`` then filled the design and wrote its netlist, SPEF (with the
+update's rules) and GDS. The project's own checks on it, and the target scripts
+with the closed database's placement as the start:
+
+.. code-block:: text
+
+   netlist: 65439 instances in 1 modules, 246 banned masters listed
+   netlist: PASS no banned instance
+   check_banned: PASS
+   check_frozen_grid: PASS 67611 lines equal
+   check_utilization: final utilization 57.06%, reported without a limit
+   check_vt: SLVT share 1.93% of 65431 cells is within 28%
+   report_clock_tree: clk    registers   6277     316.5      352.9     380.3  63.8      275.3
+   targets: 4 passed, 0 failed
+
+Both own checks were seen failing before: ``check_banned.sh`` on the closed
+database (11,625 banned instances of 59 masters) and ``check_frozen_grid.sh`` on
+scratch copies of the closed database with one SRAM moved by one site and with
+one M9 strap shortened by 1 um. The register clock arrival at SS rose from
+341.3 ps to 352.9 ps (mean) with the heavier wires, and the skew stayed at 64 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closed (run 18)
+     - ECO'd (run 21)
+   * - banned instances
+     - 11,625
+     - 0
+   * - cells (netlist, without fill and taps)
+     - 57,075
+     - 65,431
+   * - utilization over the L, routed
+     - 55.35%
+     - 57.06%
+   * - SLVT share
+     - 8.33%
+     - 1.93%
+   * - nets routed again
+     - 
+     - 26,071 open nets, then 13 cells swapped in place
+   * - setup at SS, flow's extraction with the update's rules
+     - -0.00007 ns (baseline)
+     - +0.0101 ns after the fix
+   * - hold, flow's timing
+     - +0.007 ns at FF (baseline, sign-off)
+     - +0.0096 ns
+   * - detailed routing
+     - 2 h 38 min, all nets, 12 threads
+     - 2 h 3 min, open nets, 14 threads
 
 Not run yet
 -----------
 
-The ECO'd database has not been routed to the end, so its fix step, fill, GDS,
-sign-off, target scripts, scan shift simulation, banned-cell and frozen-grid
-checks and views have not run on it.
+The sign-off command has not run on the ECO'd database, so its slack, drop,
+DRC, LVS, equivalence and [frozen] checks are not known, and neither are the
+scan shift simulation of its netlist and its views. The figures above from the
+flow's timing are not sign-off's.

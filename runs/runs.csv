@@ -19,3 +19,4 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 18,run 17 database unchanged; locked outline goal; scan_en timed in the shift mode,6_final and GDS; full sign-off PASS (28 checks) then targets; scan shift and four-state in series; views rebuilt,0.0233,0.0,0.0050,0,0,15921.5,15_closure_signoff.rst
 19,kit update ECO on run 17 database: 7869 compound cells decomposed into 16208; 3756 SLVT cells to LVT; 17 repair buffers,no routed database written; detailed route stopped in its third pass at DRT-1231 (22695 violations after the first),,,,0,not run,,16_kit_update.rst
 20,as run 19 with pin access found again before routing,no routed database written; detailed route stopped in its third pass at DRT-1231 on the same pin (23369 then 1812 violations),,,,0,not run,,16_kit_update.rst
+21,as run 19 with the net of the stopping pin routed from the start,6_final and GDS; detailed route clean in 2 h 3 min; 13 cells swapped to meet setup; own checks and targets pass; sign-off not run,0.0101,0.0,0.0096,0,0,,16_kit_update.rst

@@ -27,16 +27,11 @@ name = "FF"
 rcx = "build/eco/rcx_kit_update.rules"
 
 # The closed database's outline, pins, clock tree and supply-only layers
-# The clock tree's 13 dummy loads were CKINVDCx5p33 in SLVT, the smallest drive of
-# its family, which the update bans. Each takes the LVT cell of the same footprint
-# in the same place.
 [frozen]
 start = "build/flow/results/asap7/tcu/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["clkload119", "clkload138", "clkload159", "clkload170", "clkload224", "clkload251", "clkload252",
-  "clkload26", "clkload27", "clkload340", "clkload341", "clkload344", "clkload491"]
-reason = "the kit update is taken by ECO on the closed database, which keeps the outline, pins, clock tree and the grid above M7; the clock tree's banned SLVT dummy loads take the LVT cell of the same footprint"
+reason = "the kit update is taken by ECO on the closed database, which keeps the outline, pins, clock tree and the grid above M7"
 
 # What the ECO claims against the closed database
 # The last cell of each decomposition keeps the banned cell's name, so no cell of

@@ -269,10 +269,30 @@ one M9 strap shortened by 1 um. The register clock arrival at SS rose from
      - 2 h 38 min, all nets, 12 threads
      - 2 h 3 min, open nets, 14 threads
 
+First sign-off
+--------------
+
+``signoff run signoff/tcu_eco.toml -j 14 --record`` started on the ECO'd
+database at the end of the session. By the time this record was written it had
+passed lock, placement, grid, design, size, structure, bench, macros, coverage,
+parasitics, electrical, slack (36 of 36, both modes, every corner, with the
+update's extraction), corners, crossings, equivalence with the synthesized
+netlist, mutants, gate simulation, LVS, power, routing, IR drop, exceptions,
+clocks, constrained and sdc. Frozen failed on one item only:
+
+.. code-block:: text
+
+   FAIL  frozen       8 of 9 items passed, 674 s
+           fail listed: 13 frozen.except names that match no change: clkload119, clkload138, clkload159, clkload170, clkload224 and 8 more
+
+The clock tree check does not count the dummy loads' change from SLVT to LVT of
+the same footprint, so the exceptions were dropped from ``signoff/tcu_eco.toml``.
+DRC, the RTL check, the goals and the record had not finished, and the frozen
+check has not been run again without the exceptions.
+
 Not run yet
 -----------
 
-The sign-off command has not run on the ECO'd database, so its slack, drop,
-DRC, LVS, equivalence and [frozen] checks are not known, and neither are the
-scan shift simulation of its netlist and its views. The figures above from the
+The ECO'd database's whole sign-off to its verdict, its scan shift simulation and
+its views (``make signoff-eco``, ``make views-eco``). The figures above from the
 flow's timing are not sign-off's.

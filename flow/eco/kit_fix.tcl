@@ -23,7 +23,8 @@ report_tns -digits 1
 # A faster flavour keeps the cell's footprint and pins, so no wire moves. The
 # worst path's logic cells are swapped together until every path clears the
 # margin. A swap that would give a banned cell is skipped, and so are registers,
-# clock cells and hold buffers.
+# clock cells and hold buffers. A cell that the path enters and leaves is met at
+# two of its pins and is swapped once a round, one flavour at a time.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set margin $::env(KIT_FIX_MARGIN)
@@ -32,10 +33,13 @@ for {set round 1} {$round <= 40} {incr round} {
   set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} break
   set swapped 0
+  set seen [dict create]
   foreach pin [[[lindex $ends 0] path] pins] {
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} continue
     set inst [sta::sta_to_db_inst [lindex $cell 0]]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
     set master [[$inst getMaster] getName]
     if {[regexp {^(SDF|ICG|DFF)} $master] || [regexp {^(clkbuf|clkload|delaybuf|hold)} [$inst getName]]} continue
     if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} continue

@@ -210,17 +210,21 @@ scan-shift: final
 	tests/scan_shift.sh
 
 # Full sign-off from the committed files
-# The closed database is signed off, then the kit update is taken by ECO and the
-# ECO'd database is signed off against the same limits. Every part runs even when
-# an earlier one fails, so that one build gives every miss. The command's records
-# go to runs/signoff.csv.
+# Both databases are built first: the closed one, then the ECO that takes the kit
+# update on it. The closed database is then signed off, and the ECO'd one against
+# the same limits. A sign-off runs even when the other fails, so that one build
+# gives every miss; the ECO'd database is judged only if its flow ended. The
+# command's records go to runs/signoff.csv. Building both before judging either
+# lets a run that is cut resume from the stamps and sign both off in one sitting.
 # A release run (make signoff RELEASE=1) adds the command's release bars.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) --record $(if $(RELEASE),--release)
 signoff:
-	status=0; \
+	status=0; eco=1; \
+	$(MAKE) --no-print-directory eco-final || { status=1; eco=0; echo "signoff: the ECO flow failed"; }; \
 	$(MAKE) --no-print-directory signoff-closed || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	if [ $$eco -eq 1 ]; then $(MAKE) --no-print-directory signoff-eco || status=1; \
+	else echo "signoff: the ECO'd database is not judged"; fi; \
 	exit $$status
 
 signoff-closed: final

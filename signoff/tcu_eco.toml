@@ -40,7 +40,9 @@ reason = "the kit update is taken by ECO on the closed database, which keeps the
 figure = "cells_removed"
 max = 0
 
-# Only cells that changed master move, since legalization locks the rest.
+# Only cells that changed master move, since legalization locks the rest. The
+# command gives the two counts, not the two sets, so this bounds the count only:
+# no more cells moved than were resized.
 [[goal]]
 figure = "moved_unchanged_cells"
 value = "cells_moved - cells_resized"

@@ -329,11 +329,16 @@ along the M9 strap under each bump's 16 um pad, 12 bumps a rail.
 Building the views
 ------------------
 
-``make views`` writes the views into ``build/views`` from the flow's routed
-database (``6_final.odb``, ``6_final.gds`` and ``6_final.v``), so run it after
-``make final``. It stops with a message if one of these files is missing. The
-steps that read the database run one after another, each in an openroad session
-of its own with ``NUM_CORES`` threads.
+``make views`` writes the views of both databases: the closed one's into
+``build/views`` from the flow's routed result (``6_final.odb``, ``6_final.gds``
+and ``6_final.v`` of the base flow), and the ECO'd one's into
+``build/views_eco`` from the ECO's (the same files of the eco flow), extracted
+with the kit update's rules. ``make views-closed`` and ``make views-eco`` write
+one set each. A set is written again whenever the content of its database, the
+constraints, the view scripts or the extraction rules changes. The steps that read
+the database run one after another, each in an openroad session of its own with
+``NUM_CORES`` threads. The pin order (doc/pin_order.txt) is the same for both
+databases, and the ECO is the scripts in flow/eco and flow/eco.mk.
 
 .. list-table::
    :header-rows: 1
@@ -351,16 +356,18 @@ of its own with ``NUM_CORES`` threads.
        which refers the port budgets to the mean clock arrival at the port
        registers.
    * - ``tcu.spef``
-     - extracted by OpenRCX from the routed database with the kit's rules
-       (``rcx_patterns.rules``)
+     - extracted by OpenRCX from the routed database, with the kit's rules
+       (``rcx_patterns.rules``) for the closed database and with the update's
+       (``build/eco/rcx_kit_update.rules``, M2 to M7 capacitance 10% up) for the
+       ECO'd one
    * - ``tcu.lef``
      - abstract written by ``write_abstract_lef``, with its obstructions
        replaced as described below
    * - ``tcu_SS.lib``, ``tcu_TT.lib``, ``tcu_FF.lib``
      - timing models written by ``write_timing_model``, one for each corner
 
-The kit's extraction rules hold one process corner, so the one SPEF serves the
-SS, TT and FF timing models alike.
+The kit's extraction rules hold one process corner, and so do the update's, so
+the one SPEF of each database serves its SS, TT and FF timing models alike.
 
 Each timing model is written in a session that loads the Liberty of its corner
 alone, together with the single view of the fakeram macros. The session links

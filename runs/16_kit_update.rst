@@ -210,9 +210,17 @@ footprint, until each path clears 10 ps at SS. Routed, the design read -8.7 ps
    worst slack max 10.1
    worst slack min 9.6
 
-Note that the script visits each pin of the worst path, so a cell met twice on
-it moved two flavours, from RVT to SLVT, where one step was planned. Every such
-cell is of a drive that the update allows in SLVT.
+That script visited each pin of the worst path, so a cell met at two of its pins
+moved two flavours, from RVT to SLVT, in one round (four of the 13). It now swaps
+a cell once a round. On the same routed database (run 22) one round swapped 9
+cells, each one flavour, and left the same slack:
+
+.. code-block:: text
+
+   kit_fix: round 1, worst slack -8.7 ps, 9 cells swapped
+   kit_fix: 9 cells swapped
+   worst slack max 10.1
+   worst slack min 9.6
 
 The ECO's database
 ------------------
@@ -272,13 +280,9 @@ one M9 strap shortened by 1 um. The register clock arrival at SS rose from
 First sign-off
 --------------
 
-``signoff run signoff/tcu_eco.toml -j 14 --record`` started on the ECO'd
-database at the end of the session. By the time this record was written it had
-passed lock, placement, grid, design, size, structure, bench, macros, coverage,
-parasitics, electrical, slack (36 of 36, both modes, every corner, with the
-update's extraction), corners, crossings, equivalence with the synthesized
-netlist, mutants, gate simulation, LVS, power, routing, IR drop, exceptions,
-clocks, constrained and sdc. Frozen failed on one item only:
+``signoff run signoff/tcu_eco.toml -j 14 --record`` started on run 21's
+database at the end of a session and was stopped with it. Before the stop it had
+passed 25 checks, slack among them, and frozen had failed on one item only:
 
 .. code-block:: text
 
@@ -287,12 +291,119 @@ clocks, constrained and sdc. Frozen failed on one item only:
 
 The clock tree check does not count the dummy loads' change from SLVT to LVT of
 the same footprint, so the exceptions were dropped from ``signoff/tcu_eco.toml``.
-DRC, the RTL check, the goals and the record had not finished, and the frozen
-check has not been run again without the exceptions.
 
-Not run yet
------------
+Sign-off (run 22)
+-----------------
 
-The ECO'd database's whole sign-off to its verdict, its scan shift simulation and
-its views (``make signoff-eco``, ``make views-eco``). The figures above from the
-flow's timing are not sign-off's.
+Run 22 is ``make signoff-eco SIGNOFF_JOBS=10`` on run 21's routed database.
+It redid the setup fix with the corrected script (9 cells, above), fill and the
+final files, then ran the command, the target scripts, the scan shift simulation
+and both own checks, in 46 minutes in all:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 430 s
+   PASS  slack        36 of 36 items passed, 308 s
+   PASS  ir           2 of 2 items passed, 1025 s
+   PASS  drc          3 of 3 items passed, 1555 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS tcu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   targets: 4 passed, 0 failed
+   SCAN SHIFT PASS: 9 chains, 6373 flops
+   check_banned: PASS
+   check_frozen_grid: PASS 67611 lines equal
+
+The command wrote its figures to runs/signoff.csv as ``tcu_eco``. Its DRC deck
+ran on 84 of the die's 420 windows, as it does for every block, and found
+nothing beyond the 13 rules that stock blocks break. The frozen check counts
+what the ECO did against the closed database:
+
+.. code-block:: text
+
+   cells_added 8356   cells_removed 0   cells_resized 11631   cells_moved 7859   nets_rerouted 26485
+
+The movement goal reads -3,772 (7,859 moved less 11,631 resized). It bounds the
+count only, since the command gives no list of the moved cells. The 7,859 moved
+are fewer than the 7,869 decomposed cells, each of which keeps its name on its
+last stage and may move, while a swap keeps its footprint and place.
+
+Before and after, at sign-off (the closed figures from run 18 with the kit's
+rules, and from the baseline with the update's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closed, kit's rules (run 18)
+     - closed, update's rules (baseline)
+     - ECO'd (run 22)
+   * - banned instances
+     - 11,625
+     - 11,625
+     - 0
+   * - cells added, removed, resized, moved
+     - 
+     - 
+     - 8,356, 0, 11,631, 7,859
+   * - nets rerouted
+     - 
+     - 
+     - 26,485
+   * - setup WNS at SS (func)
+     - +0.023 ns
+     - -0.00007 ns
+     - +0.010 ns
+   * - setup TNS at SS
+     - 0
+     - -0.00007 ns
+     - 0
+   * - setup WNS at FF (func)
+     - +0.275 ns
+     - 
+     - +0.288 ns
+   * - hold at SS, FF (func)
+     - +0.011 ns, +0.005 ns
+     - +0.007 ns at FF
+     - +0.018 ns, +0.010 ns
+   * - shift mode setup at SS, hold at FF
+     - +0.352 ns, +0.005 ns
+     - +0.337 ns, +0.007 ns
+     - +0.284 ns, +0.010 ns
+   * - wire capacitance
+     - 78.93 pF
+     - 86.82 pF
+     - 88.22 pF
+   * - power at TT, workload
+     - 64.66 mW
+     - 
+     - 65.09 mW
+   * - static drop, VDD and VSS
+     - 2.23%, 1.46%
+     - 
+     - 2.23%, 1.47%
+   * - clock-pin slew at TT, register skew
+     - 49.8 ps, 59.2 ps
+     - 
+     - 54.0 ps, 60.0 ps
+   * - mean clock arrival at the ``clk`` port registers, SS, TT, FF
+     - 318.6, 232.4, 184.2 ps
+     - 
+     - 329.7, 240.2, 190.0 ps
+   * - DRC markers judged, router violations, opens
+     - 0, 0, 0
+     - 
+     - 0, 0, 0
+   * - cells, utilization over the L, SLVT share
+     - 57,075, 55.35%, 8.33%
+     - 
+     - 65,431, 57.06%, 1.93%
+   * - run time
+     - 5 h to the closed GDS (run 15), 71 min sign-off on 4 parallel checks
+     - 
+     - route 2 h 3 min on 14 threads (run 21), fix and final files 11 min,
+       sign-off 38 min on 10 parallel checks; replacement and repair not
+       timed
+
+The hold of the ECO'd database, +10.4 ps at FF, keeps more than the closed
+database's +5 ps. Its worst setup endpoint at SS is a tag bank write data pin,
+as in the closed database.

@@ -121,37 +121,49 @@ Hold margin at the boundary
 ---------------------------
 
 Every input is checked for hold with no delay outside, counted from the mean
-clock arrival at the block's registers. That arrival is 184.2 ps after the edge
-at the ``clk`` pin at FF and 318.6 ps at SS. The block's worst hold slack is
-+5.04 ps at FF in the functional mode, on the path from ``scan_in[4]`` to the
-first flop of its chain. The other scan inputs follow at 7.55 and 9.34 ps. Inside
-the block the smallest hold slacks are on scan hops between flops (10.95 ps and
-up) and on the write data of the tag banks (11.20 ps and up), where the fakeram
-asks for 50 ps of hold. These figures come from ``make hold-report`` on run 17's
-signed-off database, with the sign-off run's parasitics.
+clock arrival at the block's registers. In the closed database that arrival is
+184.2 ps after the edge at the ``clk`` pin at FF and 318.6 ps at SS; in the
+ECO'd database it is 190.0 ps and 329.7 ps, since the update's heavier wires slow
+the tree. The closed database's worst hold slack is +5.04 ps at FF in the
+functional mode, on the path from ``scan_in[4]`` to the first flop of its chain,
+and the other scan inputs follow at 7.55 and 9.34 ps. The ECO'd database's worst
+is +10.36 ps, on a scan hop inside the replay queue, and its worst input is
+``scan_in[5]`` at +11.52 ps. Inside the block the smallest hold slacks are on
+scan hops between flops and on the write data of the tag banks, where the
+fakeram asks for 50 ps of hold. These figures come from ``make hold-report`` on
+run 17's signed-off database and from the same script on run 22's ECO'd
+database (``HOLD_ODB`` and ``HOLD_SPEF`` set to its files), each with its sign-off
+run's FF parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - inputs
-     - worst hold slack at FF, functional mode
+     - worst hold slack at FF, functional mode, closed
+     - the same, ECO'd
    * - request lanes (``req*``)
      - 18.16 ps
+     - 19.76 ps
    * - line-tag port (``line_*``)
      - 15.68 ps
+     - 16.81 ps
    * - policy link (``pol_*``)
      - 19.73 ps
+     - 20.97 ps
    * - APB (``apb_*``)
      - 21.98 ps
+     - 21.92 ps
    * - scan inputs (``scan_in*``, ``scan_apb_in``)
      - 5.04 ps
+     - 11.52 ps
 
 The slack of an interface is what the chip top can spend. A register outside
 that launches into the block may clock earlier than the block's capture time
-(the arrival at its ``clk`` pin plus 184.2 ps at FF) by no more than its own
-minimum delay to the port plus that slack. For the scan inputs this leaves
-5 ps beyond the delay outside, so drive them from registers clocked at or after
+(the arrival at its ``clk`` pin plus 184.2 ps at FF, 190.0 ps in the ECO'd
+database) by no more than its own minimum delay to the port plus that slack. For
+the scan inputs this leaves 5 ps beyond the delay outside in the closed database
+and 11.5 ps in the ECO'd one, so drive them from registers clocked at or after
 the block's mean register arrival, or add delay outside. The figures include the
 8 ps hold uncertainty, so do not count it again.
 
@@ -302,9 +314,10 @@ the supply grid are the closed database's. The 13 dummy loads of the clock tree
 are the one change to the tree, each the LVT cell of the same footprint in the
 same place. Its SPEF and Liberty views are extracted with the update's rules.
 
-Place the ECO'd database once it signs off, because it carries the update. Until
-then the closed database is the signed-off one, timed with the kit's rules from
-before the update. Its figures under the update are in the run records.
+Place the ECO'd database. It signs off against the same limits with the update's
+extraction (run 22), and the closed database, signed off before the update
+(run 18), misses setup by 0.07 ps under it. Its figures, from run 22's sign-off
+run:
 
 .. list-table::
    :header-rows: 1
@@ -314,14 +327,27 @@ before the update. Its figures under the update are in the run records.
      - SS
      - TT
      - FF
-   * - mean clock arrival at the port registers, from the ``clk`` pin
-     - not measured yet
-     - not measured yet
-     - not measured yet
+   * - mean clock arrival at the ``clk`` port registers, from the ``clk`` pin
+     - 329.7 ps
+     - 240.2 ps
+     - 190.0 ps
+   * - mean clock arrival at the ``pclk`` port registers, from the ``pclk`` pin
+     - 87.4 ps
+     - 63.1 ps
+     - 49.6 ps
+   * - worst setup slack, functional mode
+     - +10.1 ps
+     - +203.9 ps
+     - +288.4 ps
    * - worst hold slack, functional mode
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - +17.9 ps
+     - +14.7 ps
+     - +10.4 ps
+
+The closed database's arrivals, from run 18, are 318.6, 232.4 and 184.2 ps at
+``clk`` and 85.1, 61.7 and 48.6 ps at ``pclk``. The static drop of the ECO'd
+database is 2.23% on VDD and 1.47% on VSS at 65.09 mW, and its clock-pin slew is
+54.0 ps at TT.
 
 The supply feed is the same as the closed database's: five points 4 um apart
 along the M9 strap under each bump's 16 um pad, 12 bumps a rail.

@@ -404,6 +404,11 @@ rules, and from the baseline with the update's):
        sign-off 38 min on 10 parallel checks; replacement and repair not
        timed
 
+The 6,424 scan-enable endpoints of the shift mode, read from the run's endpoint
+table (``timing/shift/*/sta.tsv``, the slack rows that start at ``scan_en``), read
+setup +3.946 ns at SS and hold +0.024 ns at FF, against +3.957 ns and +0.024 ns
+in the closed database (run record 14).
+
 The hold of the ECO'd database, +10.4 ps at FF, keeps more than the closed
 database's +5 ps. Its worst setup endpoint at SS is a tag bank write data pin,
 as in the closed database.

@@ -213,12 +213,14 @@ scan-shift: final
 # Both databases are built first: the closed one, then the ECO that takes the kit
 # update on it. The closed database is then signed off, and the ECO'd one against
 # the same limits. A sign-off runs even when the other fails, so that one build
-# gives every miss; the ECO'd database is judged only if its flow ended. The
-# command's records go to runs/signoff.csv. Building both before judging either
+# gives every miss; the ECO'd database is judged only if its flow ended. Outside a
+# release the command's records go to runs/signoff.csv. Building both before judging either
 # lets a run that is cut resume from the stamps and sign both off in one sitting.
-# A release run (make signoff RELEASE=1) adds the command's release bars.
+# A release run (make signoff RELEASE=1) adds the command's release bars and
+# compares its figures with runs/signoff.csv instead of writing them, since the
+# command writes the record only in a run of its own.
 SIGNOFF_JOBS ?= 12
-SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) --record $(if $(RELEASE),--release)
+SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release,--record)
 signoff:
 	status=0; eco=1; \
 	$(MAKE) --no-print-directory eco-final || { status=1; eco=0; echo "signoff: the ECO flow failed"; }; \

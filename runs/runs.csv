@@ -22,3 +22,4 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 21,as run 19 with the net of the stopping pin routed from the start,6_final and GDS; detailed route clean in 2 h 3 min; 13 cells swapped to meet setup; own checks and targets pass; sign-off not run,0.0101,0.0,0.0096,0,0,,16_kit_update.rst
 22,run 21 routed database with the setup fix swapping each cell once a round (9 cells),6_final and GDS; full sign-off PASS (29 checks) with signoff/tcu_eco.toml; targets; scan shift 9 of 9; banned-cell and frozen grid checks pass,0.0101,0.0,0.0104,0,0,,16_kit_update.rst
 23,clean checkout of e1a2179 on an empty build folder (release 1.0); signed off at be97fdc,6_final database netlist and DEF of both databases byte-equal to runs 18 and 22; make signoff RELEASE=1: SIGNOFF PASS tcu (28) and tcu_eco (29) with --release; targets; scan shift; four-state; own checks,0.0233 / 0.0101,0.0 / 0.0,0.0050 / 0.0104,0,0,,17_release.rst
+24,clean checkout of 36f2eb4 on an empty build folder in one make signoff RELEASE=1 (release 1.0),6_final database netlist and DEF of both databases byte-equal to runs 18 and 22; SIGNOFF PASS tcu (29) and tcu_eco (30) with --release and the lock; targets; scan shift; four-state; own checks; 5 h 51 min,0.0233 / 0.0101,0.0 / 0.0,0.0050 / 0.0104,0,0,,17_release.rst

@@ -78,7 +78,7 @@ $(STAMPS)/scan.hash: $(STAMPS)/place.done FORCE
 	@$(STAMP) $@ $(STAMPS)/place.hash "Scan" flow/scan_stitch.tcl flow/tcu_flow.sdc constraints/tcu_func.sdc
 
 $(STAMPS)/cts.hash: $(STAMPS)/scan.done FORCE
-	@STAMP_EXTRA="$(CTS_STEPS) $(BACK_CORES)" $(STAMP) $@ $(STAMPS)/scan.hash "Clock" flow/cts_pre.tcl flow/cts_post.tcl
+	@STAMP_EXTRA="$(CTS_STEPS) $(BACK_CORES)" $(STAMP) $@ $(STAMPS)/scan.hash "Clock" flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl
 
 $(STAMPS)/grt.hash: $(STAMPS)/cts.done FORCE
 	@STAMP_EXTRA="$(GRT_STEPS) $(BACK_CORES)" $(STAMP) $@ $(STAMPS)/cts.hash "Global"

@@ -84,8 +84,13 @@ export TCU_FLOW_SDC = $(TCU_ROOT)/flow/tcu_flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TCU_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(TCU_ROOT)/flow/cts_post.tcl
+# The scan chains are ordered again along the built tree, before timing repair.
+export TCU_SCAN_RESTITCH = $(TCU_ROOT)/flow/scan_restitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
+# A scan hop whose two flops share a clock leaf has a skew that placement timing
+# reads as routed timing does, and is repaired to this margin instead.
+export TCU_LEAF_HOLD_MARGIN = 12
 export SETUP_SLACK_MARGIN = 5
 
 # Global route

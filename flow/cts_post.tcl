@@ -169,6 +169,12 @@ puts "cts_post: $splits leaves split"
 estimate_parasitics -placement
 repair_clock_nets
 
+# Order the scan chains along the built tree, then repair slew and load on the
+# nets that the new order changed
+source $::env(TCU_SCAN_RESTITCH)
+estimate_parasitics -placement
+repair_design_helper
+
 # Read the constraints again with the tree in place
 # Port budgets then count from the built tree's mean arrival. ORFS has unset
 # SDC_FILE by now, so the flow's constraints come by their own name.
@@ -178,9 +184,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup and hold on the tree
+# Hold is repaired to the flow's margin everywhere but on the scan hops within one
+# leaf, which are held out of that pass and then repaired to their own margin. They
+# stay marked so that repair at global route, which reads the flow's margin, leaves
+# them too; the routed design's setup ECO clears the marks.
 report_worst_slack -max
 report_worst_slack -min
+set leaf_hops [scan_leaf_hop_nets $block]
+foreach net $leaf_hops {
+  $net setDoNotTouch 1
+}
+puts "cts_post: [llength $leaf_hops] scan hops within one leaf held out of the first hold pass"
 repair_timing_helper
+foreach net $leaf_hops {
+  $net setDoNotTouch 0
+}
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(TCU_LEAF_HOLD_MARGIN) -verbose
+set leaf_hops [scan_leaf_hop_nets $block]
+foreach net $leaf_hops {
+  $net setDoNotTouch 1
+}
+puts "cts_post: [llength $leaf_hops] scan hops within one leaf left without a hold buffer"
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -119,7 +119,7 @@ signoff-eco: eco-final
 	signoff run signoff/tcu_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	RESULTS=$(ECO_RESULTS) PLACED_ODB=$(RESULTS)/3_5_place_dp.odb TARGETS_WORK=$(CURDIR)/build/targets_eco/work \
 	  tests/targets.sh || status=1; \
-	tests/scan_shift.sh --work build/scan_shift/eco $(ECO_RESULTS)/6_final.v $(RESULTS)/scan_chains.txt || status=1; \
+	tests/scan_shift.sh --work build/scan_shift/eco $(ECO_RESULTS)/6_final.v $(RESULTS)/scan_chains_tree.txt || status=1; \
 	tests/eco/check_banned.sh $(KIT)/banned_cells.txt $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v || status=1; \
 	tests/eco/check_frozen_grid.sh $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status

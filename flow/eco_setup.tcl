@@ -6,6 +6,16 @@ set ::clock_tree_built 1
 read_sdc $::env(TCU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Clear the marks that kept repair off the scan hops within one leaf
+set marked 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr marked
+  }
+}
+puts "eco_setup: $marked nets no longer marked against repair"
+
 # Read the routed wires' parasitics
 # The SPEF comes from a session of its own, because extraction drops the router's
 # patches from the database, which would then be written without them. Each corner

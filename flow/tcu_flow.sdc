@@ -14,3 +14,15 @@ unset_case_analysis [get_ports scan_en]
 # its 4 ns input delay. Timed against the core clock, it is given the same 6 ns by
 # an arrival 4889 ps ahead of the launching edge, so that repair leaves its tree alone.
 set_input_delay {*}$core_clock -max -4889 [get_ports scan_en]
+
+# Interface hold margin
+# Repair on placement parasitics reads the hold of a port path up to 15 ps higher
+# than sign-off does on the routed block, most on the long scan input wires from
+# the southwest corner. The integration notes promise the top the hold slack of
+# release 1.0 at each interface, so repair asks a little more there than inside:
+# 4 ps more on the data inputs and 10 ps more on the scan inputs. Sign-off reads
+# the block's own constraints, not these.
+set_input_delay {*}$core_clock -min -4 [concat $lane_inputs $line_inputs $policy_inputs]
+set_input_delay {*}$apb_clock -min -4 $apb_inputs
+set_input_delay {*}$core_clock -min -10 [get_ports {scan_in[*]}]
+set_input_delay {*}$apb_clock -min -10 [get_ports scan_apb_in]

@@ -18,7 +18,7 @@ done
 work=$(realpath -m "$work")
 cd "$(dirname "$0")/.."
 netlist=${arguments[0]:-$results/6_final.v}
-listing=${arguments[1]:-$results/scan_chains.txt}
+listing=${arguments[1]:-$results/scan_chains_tree.txt}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 time_limit=${SCAN_SHIFT_TIME_LIMIT:-1200}
 started=$SECONDS

@@ -235,6 +235,7 @@ signoff-closed: final
 	tests/targets.sh || status=1; \
 	tests/scan_shift.sh || status=1; \
 	tests/four_state.sh || status=1; \
+	tests/hold_margins.py build/signoff/tcu || status=1; \
 	exit $$status
 
 # Checks of every landing

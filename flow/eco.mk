@@ -43,7 +43,7 @@ $(STAMPS)/eco_replace.hash: $(STAMPS)/eco_extract.done FORCE
 	  "Global" flow/eco/kit_replace.tcl flow/eco/kit_common.tcl flow/tcu_flow.sdc constraints/tcu_func.sdc
 
 $(STAMPS)/eco_route.hash: $(STAMPS)/eco_replace.done FORCE
-	@STAMP_EXTRA="$(KIT_CORES) $(KIT_UNROUTE_PINS)" $(STAMP) $@ $(STAMPS)/eco_replace.hash "" flow/eco/kit_route.tcl
+	@STAMP_EXTRA="$(KIT_CORES)" $(STAMP) $@ $(STAMPS)/eco_replace.hash "" flow/eco/kit_route.tcl flow/eco/stale_contacts.tcl
 
 $(STAMPS)/eco_fix.hash: $(STAMPS)/eco_route.done FORCE
 	@STAMP_EXTRA="$(KIT_CORES) $(KIT_FIX_MARGIN)" $(STAMP) $@ $(STAMPS)/eco_route.hash "" \
@@ -80,13 +80,9 @@ $(STAMPS)/eco_replace.done: $(STAMPS)/eco_replace.hash
 	touch $@
 
 # Route the changed nets
-# The router stopped twice in its third pass with DRT-1231 on the scan input of
-# this flop, an untouched net that it had ripped up (runs 19 and 20), so that net
-# is routed from the start.
-KIT_UNROUTE_PINS := u_regs.counter[0][164]:SI
 $(STAMPS)/eco_route.done: $(STAMPS)/eco_route.hash
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco/kit_route.tcl RUN_LOG_NAME_STEM=kit_route \
-	  KIT_ROUTE_IN=5_eco_1_replace.odb KIT_ROUTE_OUT=5_2_route_drt KIT_UNROUTE_PINS='$(KIT_UNROUTE_PINS)'
+	  KIT_ROUTE_IN=5_eco_1_replace.odb KIT_ROUTE_OUT=5_2_route_drt
 	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	touch $@
 
@@ -112,6 +108,14 @@ eco-baseline: $(STAMPS)/kit.done final
 	  echo "eco-baseline: the closed database holds no banned instance"; fi
 	signoff run signoff/tcu_eco.toml -D variant=base -j $(SIGNOFF_JOBS) --only timing --out build/signoff/eco_baseline
 
+# Hold margins promised to the chip top
+# Each interface keeps at least the hold slack that release 1.0's ECO'd database
+# gave at FF in the functional mode, the inside of the block keeps 6 ps in both
+# modes, and the port registers' mean clock arrival stays within 5 ps of 1.0's.
+HOLD_FLOORS := --interface "request lanes=19.76" --interface "line-tag port=16.81" \
+  --interface "policy link=20.97" --interface "APB=21.92" --interface "scan inputs=11.52" --inside 6 \
+  --arrival clk=SS:329.7,TT:240.2,FF:190.0 --arrival pclk=SS:87.4,TT:63.1,FF:49.6
+
 # Sign-off of the ECO'd database, its targets and scan chains, and the own checks
 # of the update against the closed database
 signoff-eco: eco-final
@@ -122,6 +126,8 @@ signoff-eco: eco-final
 	tests/scan_shift.sh --work build/scan_shift/eco $(ECO_RESULTS)/6_final.v $(RESULTS)/scan_chains_tree.txt || status=1; \
 	tests/eco/check_banned.sh $(KIT)/banned_cells.txt $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v || status=1; \
 	tests/eco/check_frozen_grid.sh $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb || status=1; \
+	tests/eco/check_moved.sh $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_1_changes.txt || status=1; \
+	tests/hold_margins.py build/signoff/tcu_eco $(HOLD_FLOORS) || status=1; \
 	exit $$status
 
 # Layout picture of the ECO'd design

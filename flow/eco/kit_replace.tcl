@@ -70,6 +70,7 @@ set net_snapshot [kit_net_snapshot $block]
 
 # Replace the banned instances
 set db [ord::get_db]
+set changes {}
 set swapped 0
 set removed 0
 set added 0
@@ -81,6 +82,7 @@ foreach inst $targets {
   # Swap to another drive or threshold of the same function
   if {[info exists kit_swap($master)]} {
     $inst swapMaster [$db findMaster $kit_swap($master)]
+    lappend changes "swapped $name"
     incr swapped
     continue
   }
@@ -107,6 +109,7 @@ foreach inst $targets {
   lassign [$inst getLocation] x y
   set orient [$inst getOrient]
   odb::dbInst_destroy $inst
+  lappend changes "replaced $name"
   incr removed
 
   # Build the allowed cells, the last one under the old name
@@ -140,10 +143,28 @@ puts "kit_replace: after the replacement"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+set replaced [kit_snapshot $block]
+set hold_before [llength [get_cells -quiet hold*]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(KIT_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(KIT_HOLD_MARGIN) -verbose
 global_connect
+puts "kit_replace: [expr {[llength [get_cells -quiet hold*]] - $hold_before}] hold buffers added by repair"
+
+# List the closed cells that repair resized to another footprint or removed
+foreach {name footprint} $replaced {
+  if {![dict exists $snapshot $name]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend changes "removed $name"
+  } elseif {[lindex [kit_footprint $inst] 0] ne [lindex $footprint 0]} {
+    lappend changes "resized $name"
+  }
+}
+set handle [open $::env(RESULTS_DIR)/5_eco_1_changes.txt w]
+puts $handle [join $changes "\n"]
+close $handle
+puts "kit_replace: [llength $changes] closed cells listed as replaced, swapped, resized or removed"
 
 # Legalize the new and resized cells around the locked old ones
 set changed [kit_changed $block $snapshot]

@@ -4,30 +4,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(KIT_ROUTE_IN) ../base/6_final.sdc
 set block [ord::get_db_block]
 
-# Take the wires off the nets of the listed pins
-# The router stops with DRT-1231 when a later pass rips up an untouched net whose
-# pin then finds no access point. Routed from the start, such a net gets one. A
-# pin is named by the start of its instance's name, without escapes, and the
-# pin's name.
-foreach entry [split $::env(KIT_UNROUTE_PINS)] {
-  if {$entry eq ""} continue
-  lassign [split $entry :] prefix pin
-  set found 0
-  foreach inst [$block getInsts] {
-    if {[string first $prefix [string map {\\ ""} [$inst getName]]] != 0} continue
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "kit_route: wires taken off [[$iterm getNet] getName] of [$inst getName]/$pin"
-    incr found
-  }
-  if {$found != 1} {
-    utl::error FLW 131 "kit_route: $entry names $found pins, not one"
-  }
+# Take the wires off nets that meet a pin away from its access points
+# A kept wire may end on a pin at a point that is not one of the access points
+# that this session finds. When a later pass rips such a net up in a worker that
+# holds the contact but none of the pin's points, the router stops with DRT-1231
+# (runs 19 and 20). Routed from the start, the net gets an access point.
+source $::env(TCU_ROOT)/flow/eco/stale_contacts.tcl
+pin_access
+set stale [stale_contact_nets $block $::env(REPORTS_DIR)/kit_stale_contacts_$::env(KIT_ROUTE_OUT).rpt]
+foreach net $stale {
+  odb::dbWire_destroy [$net getWire]
 }
+puts "kit_route: wires taken off [llength $stale] nets with a stale pin contact"
 
 # Count the nets left to route
 set open_nets 0

@@ -287,3 +287,68 @@ now covers it.
        the README's table, with the target scripts and the scan shift
        simulation in series, and ``make views`` is built from that database.
      - run 18
+
+Release 1.1 review
+------------------
+
+The plan to recover the hold buffers of release 1.0 was read against the budgets,
+the corners and the mode changes before any run. Each finding names its failing
+case and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - Hold judged before detailed routing reads 9 to 15 ps higher at FF than
+       sign-off (run 14 read +20.0 ps at global routing, sign-off +5.0 ps), and
+       the flow times neither the shift mode nor TT. A smaller margin judged
+       there would pass the flow and fail sign-off.
+     - serious
+     - The 20 ps margin stays wherever the skew estimate can be wrong. Only
+       scan hops whose two flops share a clock leaf get 12 ps, because their
+       clock paths part on the leaf net alone. Every change is judged on the
+       sign-off timing of the routed database in both modes at SS, TT and FF.
+     - runs 25 and 26, ``tests/hold_margins.py``
+   * - RR-2
+     - Hold repair keeps the setup margin, so raising it would leave the SRAM
+       write data, which limit setup too, with the fakeram's 50 ps hold
+       unrepaired (RSZ-0064).
+     - serious
+     - The setup margin stays at 5 ps and the SRAM inputs keep their repair
+       (1,714 buffers in run 25). The RSZ-0064 warning of each repair pass is
+       read in the run record.
+     - run 25, run record 18
+   * - RR-3
+     - The kit-update ECO repairs hold to 8 ps under the update's extraction,
+       about 2 ps better than the kit's at FF, so a closed database recovered
+       toward a 5 ps floor would get its buffers back.
+     - serious
+     - Both floors stay as in release 1.0 (20 ps in the closed flow, 8 ps in
+       the ECO). The recovery comes from the skew of the scan hops, not from a
+       lower floor. Each stage counts the hold buffers that it adds.
+     - runs 25 and 26
+   * - RR-4
+     - A 5 ps floor would spend margins that the integration notes gave the top
+       (19.76, 16.81, 20.97, 21.92 and 11.52 ps at FF), and flat timing reads
+       hold inside a block 4 to 6 ps worse than the block alone.
+     - serious
+     - The flow's constraints ask 4 ps more hold at the data inputs and 10 ps
+       more at the scan inputs. ``make signoff-eco`` fails unless every
+       interface keeps 1.0's figure, the inside keeps 6 ps in both modes and
+       the port registers' clock arrival stays within 5 ps of 1.0's.
+     - run 26, ``tests/hold_margins.py``
+   * - RR-5
+     - A placement check that lets only the decomposition's cells move fails on
+       a correct ECO, since the ECO's repair also resizes closed cells to other
+       footprints, which legalization moves.
+     - serious
+     - The replacement step lists every closed cell that it replaced, swapped,
+       resized or removed. ``tests/eco/check_moved.sh`` admits those and fails
+       on any other cell that moved, turned, changed footprint or is gone.
+     - run 26, ``tests/eco/check_moved.sh``

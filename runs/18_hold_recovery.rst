@@ -1,0 +1,189 @@
+Hold buffer recovery (release 1.1)
+==================================
+
+Release 1.0's ECO'd database carries 9,046 hold buffers, 9,042 of them from the
+closed flow (run record 13). This record follows the recovery: the cause in each
+class of that record, the change to the closed flow, and the kit-update ECO taken
+again on the new closed database. Run 25 is the closed flow and its sign-off,
+run 26 the ECO and its sign-off.
+
+Cause by class
+--------------
+
+Run record 13 classed the buffers by the endpoint of their worst hold path at FF:
+5,989 on scan hops, 1,734 on SRAM inputs, 105 between registers and 1,209 on
+input ports.
+
+A scan hop has no logic, so its hold slack is the flop's clock-to-QN delay less
+the SI hold time, the 8 ps uncertainty and the skew. The scan stage ordered each
+chain along serpentine strips of placed flops, so only 1,417 of the 6,364 hops
+joined two flops on one clock leaf. On the other hops the two clock paths part
+higher in the tree, the 5% derates on the unshared part read as 25 ps of skew at
+the median, and the 20 ps repair margin then asks for a buffer on nearly every
+hop. A trial at the clock tree stage (scratch, on run 25's placement) showed the
+second part too: with the chains ordered by leaf, hops on one leaf read about
+16 ps of slack without a buffer, so the 20 ps margin still put a buffer on 1,700
+of them. The margin is there because timing before routing reads the skew between
+distant flops 9 to 15 ps better than sign-off does (RR-1). Between two flops on
+one leaf the clock paths part only on the leaf net, and CRPR credits the rest, so
+that error does not arise.
+
+An SRAM input must hold for the fakeram's 50 ps after a macro clock that arrives
+27 ps after the launching flop's (nominal, median), mostly from gated subtrees
+that share only the ``clk`` port with the macro's leaf. These are real hold
+fixes. The same pins limit setup (the tag bank write data), so clocking the
+macros earlier would move the miss to setup, and the class is left as it is
+(RR-2).
+
+An input port is checked with no delay outside, from the mean clock arrival at
+the port registers, and the integration notes promise the top the hold slack of
+release 1.0 at each interface (RR-4). These buffers keep those margins, and the
+class is left as it is. The 105 buffers between registers are on short paths
+between flops on different subtrees, and are left too.
+
+Changes
+-------
+
+- ``flow/scan_restitch.tcl`` runs in the clock tree stage once the tree is
+  complete, before timing repair. It cuts every scan input and stitches each
+  domain's flops again in depth-first order of the built tree, sibling subtrees
+  and the flops of a leaf along a Hilbert curve through their centres. The eight
+  ``clk`` chains keep their ports and lengths (784 or 785 flops) and the
+  ``pclk`` chain its 96 flops. A long hop that the scan stage had buffered keeps
+  its buffer, so every net keeps one scan load. The listing for the shift
+  simulation is now ``scan_chains_tree.txt``.
+- ``flow/cts_post.tcl`` holds the scan hops within one leaf out of the 20 ps
+  hold pass, then repairs them to ``TCU_LEAF_HOLD_MARGIN`` (12 ps). They stay
+  marked against repair through global routing, whose repair reads the flow's
+  20 ps, and the setup ECO on the routed design clears the marks.
+- ``flow/tcu_flow.sdc`` asks repair for 4 ps more hold at the data inputs and
+  10 ps more at the scan inputs. The scan inputs lost 15 ps between placement
+  timing and sign-off in release 1.0 (5.04 ps at sign-off against a 20 ps
+  margin). Sign-off reads the block's own constraints.
+
+The hold floors stay as in 1.0: 20 ps in the closed flow outside the hops within
+one leaf, and 8 ps in the kit-update ECO under the update's extraction. The
+recovery comes from the skew of the scan hops, not from a smaller floor, so the
+ECO has nothing to put back (RR-3).
+
+Run 25: the closed database
+---------------------------
+
+Run 25 rebuilt the closed database from synthesis at commit 7c1f829 on an empty
+build folder. Synthesis, floorplan and placement are those of release 1.0.
+
+.. code-block:: text
+
+   scan_restitch: 6364 hops, 1417 on a shared leaf before and 5604 after
+   cts_post: 5599 scan hops within one leaf held out of the first hold pass
+   [INFO RSZ-0032] Inserted 3187 hold buffers.
+   cts_post: 5599 scan hops within one leaf left without a hold buffer
+
+After repair every hop within one leaf read at least 12.9 ps at placement.
+Repair at the clock tree and at global routing each warned ``RSZ-0064`` once.
+Their hold passes count the 5,599 marked hops, which sit between 12.9 and 20 ps
+and which they may not touch. Global routing added 177 hold buffers (452 in
+release 1.0). A query of its database with its own parasitics (scratch session)
+found 8 of the 856 timed SRAM inputs under the 20 ps margin, all write data of
+tag bank 1 between 13.79 and 19.74 ps, where the setup margin stopped the
+repair (RR-2). Sign-off reads those pins at 16.6 to 21.9 ps of hold at FF and
+45.8 ps or more of setup at SS. Detailed routing ended clean
+after 1 h 9 min 46 s on 12 threads at up to 26.1 GB (2 h 16 min 43 s in release
+1.0). The setup ECO swapped 22 cells to SLVT in three rounds (flow timing
+-8.5 ps to +24.8 ps).
+
+``make signoff-closed`` gave SIGNOFF PASS on tcu with 28 checks, and the target
+scripts (4 of 4), the scan shift simulation (9 chains, 6,373 flops) and the
+four-state run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 18)
+     - run 25
+   * - hold buffers
+     - 9,042
+     - 3,364
+   * - cells (standard cells and macros, no tap or filler)
+     - 57,075
+     - 51,468
+   * - cell area
+     - 7,494.6 um2
+     - 7,088.3 um2
+   * - utilization over the L, routed
+     - 55.35%
+     - 53.94%
+   * - SLVT share
+     - 8.33%
+     - 9.27%
+   * - wire length
+     - 449,529 um
+     - 473,026 um
+   * - setup at SS
+     - +23.3 ps
+     - +24.8 ps
+   * - hold at FF
+     - +5.04 ps
+     - +6.48 ps
+   * - power at TT, workload
+     - 64.66 mW
+     - 64.54 mW
+   * - detailed routing
+     - 2 h 16 min 43 s
+     - 1 h 9 min 46 s
+
+``make hold-report`` on run 25's sign-off parasitics classes the 3,364 buffers at
+FF: 203 on scan hops (5,989 in 1.0), 1,714 on SRAM inputs (1,734), 88 between
+registers (105), 1,354 on input ports (1,209) and 5 on ``scan_en``, which has no
+hold path in the functional mode. The input ports gained 145 buffers from the
+flow's extra 4 and 10 ps. Of the 195 scan hop chains that remain, 184 are launched by a
+flop, on hops between leaves that the tree order could not avoid, and 11 by a
+scan input port.
+
+``tests/hold_margins.py`` reads the sign-off run's timing of both modes at the
+three corners. Hold slack at FF in the functional mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - release 1.0 closed
+     - run 25
+   * - request lanes
+     - 18.16
+     - 18.62
+   * - line-tag port
+     - 15.68
+     - 20.50
+   * - policy link
+     - 19.73
+     - 23.32
+   * - APB
+     - 21.98
+     - 23.58
+   * - scan inputs
+     - 5.04
+     - 16.84
+   * - inside the block (both modes)
+     - 10.95
+     - 6.48
+
+The worst hold inside the block is now an SRAM input,
+``u_rule_cache.u_bank2.u_ram/we_in`` at +6.48 ps through four hold buffers (it
+read +12.79 ps in release 1.0). The next are the same macro class (9.09 and
+11.54 ps), then the scan hops within one leaf, from +13.08 ps. The mean clock
+arrival at the ``clk`` port registers is 323.2, 235.5 and 186.7 ps at SS, TT and
+FF, 4.6, 3.1 and 2.5 ps later than release 1.0's closed database. The ``pclk``
+arrivals are within 0.1 ps.
+
+The check was seen to fail twice on bad inputs: with an inside floor of 7 ps it
+lists the two runs at FF and exits 1, and on a copy of the sign-off folder
+without the shift mode it stops at the first missing file:
+
+.. code-block:: text
+
+   hold_margins: hold inside the block 6.48 ps in func at FF is below 7.0 ps
+   hold_margins: hold inside the block 6.48 ps in shift at FF is below 7.0 ps
+   hold_margins: FAIL 2 margins missed
+   hold_margins: FAIL /var/cache/ana/badso/timing/shift/SS/sta.tsv is missing or empty

@@ -121,51 +121,52 @@ Hold margin at the boundary
 ---------------------------
 
 Every input is checked for hold with no delay outside, counted from the mean
-clock arrival at the block's registers. In the closed database that arrival is
-184.2 ps after the edge at the ``clk`` pin at FF and 318.6 ps at SS; in the
-ECO'd database it is 190.0 ps and 329.7 ps, since the update's heavier wires slow
-the tree. The closed database's worst hold slack is +5.04 ps at FF in the
-functional mode, on the path from ``scan_in[4]`` to the first flop of its chain,
-and the other scan inputs follow at 7.55 and 9.34 ps. The ECO'd database's worst
-is +10.36 ps, on a scan hop inside the replay queue, and its worst input is
-``scan_in[5]`` at +11.52 ps. Inside the block the smallest hold slacks are on
-scan hops between flops and on the write data of the tag banks, where the
-fakeram asks for 50 ps of hold. These figures come from ``make hold-report`` on
-run 17's signed-off database and from the same script on run 22's ECO'd
-database (``HOLD_ODB`` and ``HOLD_SPEF`` set to its files), each with its sign-off
-run's FF parasitics.
+clock arrival at the block's registers. In the ECO'd database of release 1.1
+that arrival is 193.4 ps after the edge at the ``clk`` pin at FF and 336.1 ps
+at SS (190.0 and 329.7 ps in release 1.0). The worst hold slack of the ECO'd
+database is +12.34 ps at FF, inside the block, and every interface keeps at
+least the margin of release 1.0. The figures below come from the sign-off runs
+of release 1.1 (runs 25 and 26), read by ``tests/hold_margins.py``, which
+``make signoff-eco`` runs with release 1.0's figures as floors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - inputs
-     - worst hold slack at FF, functional mode, closed
-     - the same, ECO'd
+     - worst hold slack at FF, functional mode, ECO'd 1.1
+     - the same, closed 1.1
+     - ECO'd 1.0
    * - request lanes (``req*``)
-     - 18.16 ps
+     - 20.87 ps
+     - 18.62 ps
      - 19.76 ps
    * - line-tag port (``line_*``)
-     - 15.68 ps
+     - 20.05 ps
+     - 20.50 ps
      - 16.81 ps
    * - policy link (``pol_*``)
-     - 19.73 ps
+     - 23.56 ps
+     - 23.32 ps
      - 20.97 ps
    * - APB (``apb_*``)
-     - 21.98 ps
+     - 23.60 ps
+     - 23.58 ps
      - 21.92 ps
    * - scan inputs (``scan_in*``, ``scan_apb_in``)
-     - 5.04 ps
+     - 26.95 ps
+     - 16.84 ps
      - 11.52 ps
+
+Inside the block the smallest hold slacks are on the SRAM inputs, where the
+fakeram asks for 50 ps of hold, and on scan hops between flops of one clock
+leaf, which the flow repairs to a margin of 12 ps.
 
 The slack of an interface is what the chip top can spend. A register outside
 that launches into the block may clock earlier than the block's capture time
-(the arrival at its ``clk`` pin plus 184.2 ps at FF, 190.0 ps in the ECO'd
-database) by no more than its own minimum delay to the port plus that slack. For
-the scan inputs this leaves 5 ps beyond the delay outside in the closed database
-and 11.5 ps in the ECO'd one, so drive them from registers clocked at or after
-the block's mean register arrival, or add delay outside. The figures include the
-8 ps hold uncertainty, so do not count it again.
+(the arrival at its ``clk`` pin plus 193.4 ps at FF in the ECO'd database) by
+no more than its own minimum delay to the port plus that slack. The figures
+include the 8 ps hold uncertainty, so do not count it again.
 
 The margins stand for the clock as sign-off drove it, with the ``clk`` pin driven
 by a ``BUFx2_ASAP7_75t_R``. Drive each copy's ``clk`` pin with an edge at least
@@ -314,10 +315,9 @@ the supply grid are the closed database's. The 13 dummy loads of the clock tree
 are the one change to the tree, each the LVT cell of the same footprint in the
 same place. Its SPEF and Liberty views are extracted with the update's rules.
 
-Place the ECO'd database. It signs off against the same limits with the update's
-extraction (run 22), and the closed database, signed off before the update
-(run 18), misses setup by 0.07 ps under it. Its figures, from run 22's sign-off
-run:
+Place the ECO'd database. In release 1.1 it signs off against the same limits
+with the update's extraction (run 26). Its figures, from run 26's sign-off run,
+with release 1.0's in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -328,29 +328,44 @@ run:
      - TT
      - FF
    * - mean clock arrival at the ``clk`` port registers, from the ``clk`` pin
-     - 329.7 ps
-     - 240.2 ps
-     - 190.0 ps
+     - 336.1 ps (329.7)
+     - 244.6 ps (240.2)
+     - 193.4 ps (190.0)
    * - mean clock arrival at the ``pclk`` port registers, from the ``pclk`` pin
-     - 87.4 ps
-     - 63.1 ps
-     - 49.6 ps
+     - 87.4 ps (87.4)
+     - 63.1 ps (63.1)
+     - 49.6 ps (49.6)
    * - worst setup slack, functional mode
-     - +10.1 ps
-     - +203.9 ps
-     - +288.4 ps
+     - +10.2 ps (+10.1)
+     - +191.4 ps (+203.9)
+     - +277.9 ps (+288.4)
    * - worst hold slack, functional mode
-     - +17.9 ps
-     - +14.7 ps
-     - +10.4 ps
+     - +38.3 ps (+17.9)
+     - +21.9 ps (+14.7)
+     - +12.3 ps (+10.4)
 
-The closed database's arrivals, from run 18, are 318.6, 232.4 and 184.2 ps at
-``clk`` and 85.1, 61.7 and 48.6 ps at ``pclk``. The static drop of the ECO'd
-database is 2.23% on VDD and 1.47% on VSS at 65.09 mW, and its clock-pin slew is
-54.0 ps at TT.
+The ``clk`` arrival at SS is 6.4 ps later than release 1.0's, more than the
+5 ps that release 1.1 aims for. A top built on release 1.0 that balanced its
+clock to the block's arrival sees that much more skew at SS. The closed
+database's arrivals, from run 25, are 323.2, 235.5 and 186.7 ps at ``clk`` and
+85.2, 61.8 and 48.6 ps at ``pclk``. The static drop of the ECO'd database is
+2.23% on VDD at 64.97 mW, and its clock-pin slew is 54.2 ps at TT.
 
 The supply feed is the same as the closed database's: five points 4 um apart
 along the M9 strap under each bump's 16 um pad, 12 bumps a rail.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is a drop-in for release 1.0. The RTL, the constraints, the outline,
+the pins and pin order, the SRAM placement and the supply grid are those of
+1.0. The block carries 3,369 hold buffers instead of 9,046, and 59,826 cells
+instead of 65,431. The scan chains keep their ports, domains and lengths, but
+their order is new: each chain follows the built clock tree, so that most hops
+join flops on one clock leaf. Take the chain order from the flow's
+``scan_chains_tree.txt`` (one line a flop, scan input first) and generate the
+test patterns again. The hold margins by interface and the clock arrivals above
+replace 1.0's.
 
 Building the views
 ------------------

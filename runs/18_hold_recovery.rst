@@ -187,3 +187,192 @@ without the shift mode it stops at the first missing file:
    hold_margins: hold inside the block 6.48 ps in shift at FF is below 7.0 ps
    hold_margins: FAIL 2 margins missed
    hold_margins: FAIL /var/cache/ana/badso/timing/shift/SS/sta.tsv is missing or empty
+
+Run 26: the kit update on the new closed database
+-------------------------------------------------
+
+The ECO ran unchanged in intent on run 25's database, with its sign-off
+configuration, [frozen] table and own checks. The replacement found 11,629
+banned instances of 59 masters (11,625 in release 1.0), decomposed 7,869 cells
+into 16,209 and swapped 3,760, and its hold repair added 5 buffers. The listing
+of changed closed cells holds 11,630 names.
+
+Routing no longer names a pin. The router raises DRT-1231 when a worker rips up
+a net whose kept wire meets a pin inside the worker's box while every access
+point of that pin lies outside it. In a search-and-repair pass the router
+attaches a pin to a worker wherever an end of a kept wire lies on the pin's
+shape, and a wire read back from the database may end on a pin away from the
+access points that the new session computes. ``flow/eco/stale_contacts.tcl``
+runs ``pin_access``, then takes the wires off every kept net that meets a pin at
+a point where a gcell boundary separates it from all of that pin's access
+points, since a worker covers whole gcells. Each net is then routed from the
+start. Applied to three databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - nets with wires
+     - pin contacts
+     - on an access point
+     - cut off from every point
+   * - run 25, closed
+     - 52,172
+     - 189,732
+     - 189,730
+     - 2
+   * - run 26 after the replacement
+     - 34,782
+     - 113,203
+     - 113,202
+     - 1
+   * - run 26, routed
+     - 60,530
+     - 206,456
+     - 206,455
+     - 1
+
+Each cut-off contact is an M2 segment end 3 nm past the last access point,
+on a gcell boundary. The routed database has one again on the same pin
+(``u_issue.p2_check_q[0][64]$_DFF_P_/D``) after the router rebuilt that net,
+so the router makes such contacts itself, and the rule takes more nets than
+the hazard needs. Whether release 1.0's stopping pin
+(``u_regs.counter[0][164]$_SDFF_PP0_/SI``) had such a contact was not checked,
+because release 1.0's databases were not rebuilt in this session.
+
+The route of 25,749 open nets ended clean after 1 h 18 min 28 s on 14 threads
+(1 h 34 min 42 s in release 1.0), with no DRT-1231 and no antenna violation:
+
+.. code-block:: text
+
+   kit_route: wires taken off 1 nets with a stale pin contact
+   kit_route: 25749 nets to route
+   [INFO DRT-0199]   Number of violations = 25714.
+   [INFO DRT-0199]   Number of violations = 2265.
+   [INFO DRT-0199]   Number of violations = 1403.
+   [INFO DRT-0199]   Number of violations = 70.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The setup fix after routing started from -46.0 ps (flow extraction) and swapped
+42 cells in six rounds to +10.2 ps. In release 1.0 it started from -8.7 ps and
+swapped 9 cells. The worst paths were not examined further.
+
+``make signoff-eco`` gave SIGNOFF PASS on tcu_eco with 29 checks. The target
+scripts, the scan shift simulation of the ECO'd netlist (9 chains), the banned
+cell check and the frozen grid check (67,611 lines) passed, and so did the new
+check of unchanged cells:
+
+.. code-block:: text
+
+   check_moved: 55627 cells before and 63985 after, filler left out
+   check_moved: 47757 cells in place with their footprint, 7870 listed cells moved or resized
+   check_moved: PASS
+
+The 7,870 are the 7,869 replaced cells and one cell that the repair resized.
+On a scratch copy of the ECO'd database with ``u_regs.counter[0][164]$_SDFF_PP0_``
+moved one site east (``tests/eco/move_one_cell.tcl``) the check fails:
+
+.. code-block:: text
+
+   check_moved: u_regs.counter\[0\]\[164\]$_SDFF_PP0_ moved from (56430 16200 R0 SDFHx1) to (56484 16200 R0 SDFHx1) and is not listed
+   check_moved: FAIL 1 cells moved, resized or removed without a listing step
+
+``tests/hold_margins.py`` failed on one figure, the mean clock arrival at the
+``clk`` port registers at SS. The miss is listed in signoff/pending:
+
+.. code-block:: text
+
+   hold_margins: clk arrives 336.1 ps at SS, +6.4 ps from 329.7 ps
+   hold_margins: FAIL 1 margins missed
+
+The release 1.1 figures against release 1.0's ECO'd database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - release 1.0 (run 22)
+     - run 26
+   * - hold buffers (FF report on the sign-off parasitics)
+     - at most 6,000
+     - 9,046
+     - 3,369
+   * - cells
+     - at most 62,500
+     - 65,431
+     - 59,826
+   * - power at TT, workload
+     - below 65.09 mW
+     - 65.09 mW
+     - 64.97 mW
+   * - hold at FF from the request lanes
+     - at least 19.76 ps
+     - 19.76 ps
+     - 20.87 ps
+   * - from the line-tag port
+     - at least 16.81 ps
+     - 16.81 ps
+     - 20.05 ps
+   * - from the policy link
+     - at least 20.97 ps
+     - 20.97 ps
+     - 23.56 ps
+   * - from APB
+     - at least 21.92 ps
+     - 21.92 ps
+     - 23.60 ps
+   * - from the scan inputs
+     - at least 11.52 ps
+     - 11.52 ps
+     - 26.95 ps
+   * - hold inside the block, both modes, every corner
+     - at least 6 ps
+     - 10.36 ps at FF
+     - 12.34 ps at FF
+   * - mean ``clk`` arrival at the port registers, SS / TT / FF
+     - within 5 ps of 1.0
+     - 329.7 / 240.2 / 190.0 ps
+     - 336.1 / 244.6 / 193.4 ps (missed at SS)
+   * - mean ``pclk`` arrival, SS / TT / FF
+     - within 5 ps of 1.0
+     - 87.4 / 63.1 / 49.6 ps
+     - 87.4 / 63.1 / 49.6 ps
+   * - setup at SS
+     - slack at least 0
+     - +10.1 ps
+     - +10.2 ps
+   * - SLVT share
+     - at most 28%
+     - 1.93%
+     - 2.14%
+   * - utilization over the L, routed
+     - reported
+     - 57.06%
+     - 55.65%
+   * - ECO route
+     - reported
+     - 1 h 34 min 42 s
+     - 1 h 18 min 28 s
+
+The hold buffers by class at FF are 204 on scan hops, 1,717 on SRAM inputs, 89
+between registers, 1,354 on input ports and 5 on ``scan_en``. The ECO added 5.
+
+What the clock arrival miss comes from is not shown. The clock tree is built by
+the same steps as in release 1.0, and the arrival at every register moved by
+about the same amount (registers 322.9 to 388.6 ps at SS, 316.5 to 380.3 ps in
+release 1.0), so the trunk is slower, not the leaves. The scan chains in clock-tree
+order join flops 3.40 um apart at the median but 19.0 um at the 90th
+percentile, and the driver-to-input distance of all scan inputs went from
+16,893 to 50,092 um at the clock tree stage. Routed wire grew from 456,409 to
+478,482 um. More wire around the clock nets is the first suspect; the next
+attempt shortens the jumps between leaves and within each leaf.
+
+Not checked
+-----------
+
+- The rule against DRT-1231 was not shown on release 1.0's stopping pin.
+- No release run of 1.1 has been made, and runs/signoff.csv holds the figures of
+  runs 25 and 26, each from a whole sign-off run.
+- The worst setup paths of the ECO before its fix (-46.0 ps) were not read.

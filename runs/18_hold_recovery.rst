@@ -366,8 +366,51 @@ release 1.0), so the trunk is slower, not the leaves. The scan chains in clock-t
 order join flops 3.40 um apart at the median but 19.0 um at the 90th
 percentile, and the driver-to-input distance of all scan inputs went from
 16,893 to 50,092 um at the clock tree stage. Routed wire grew from 456,409 to
-478,482 um. More wire around the clock nets is the first suspect; the next
-attempt shortens the jumps between leaves and within each leaf.
+478,482 um. More wire around the clock nets is the first suspect, and run 27
+below shortens the jumps between leaves and within each leaf.
+
+Run 27: a second scan order
+---------------------------
+
+The second order (commit 7494746) steps to the nearest subtree or flop at every
+net of the tree, from the scan ports' corner, where the first followed a Hilbert
+curve. Run 27 rebuilt the closed flow from the clock tree with it, in a build
+folder of its own copied from run 25's:
+
+.. code-block:: text
+
+   scan_restitch: 6364 hops, 1417 on a shared leaf before and 5603 after
+   scan_restitch: 19940 um from flop to flop before and 34625 um after
+   [INFO RSZ-0032] Inserted 3309 hold buffers.
+
+The first order's chains measure 49,558 um from flop to flop by the same count
+(on release 1.0's clock tree database). Global routing added 159 hold buffers,
+and detailed routing ended clean after 1 h 4 min 15 s. The mean ``clk`` arrival
+at the port registers, timed with the flow's extraction of the routed design
+before the setup ECO (``5_2_route_eco.spef``) and the block's functional
+constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - SS
+     - FF
+   * - run 25 (first order)
+     - 323.16 ps
+     - 186.66 ps
+   * - run 27 (second order)
+     - 321.56 ps
+     - 186.05 ps
+   * - release 1.0 closed, sign-off
+     - 318.6 ps
+     - 184.2 ps
+
+Run 25's figures by this session equal its sign-off's (323.2 and 186.7 ps). The
+shorter scan wire brings the arrival 1.6 ps earlier at SS, which supports the
+congestion reading. The ECO adds 11 to 13 ps at SS, so the ECO'd database of
+run 27 would land about 3 to 5 ps after release 1.0's. Run 27 was not signed off
+and the ECO was not run on it.
 
 Not checked
 -----------

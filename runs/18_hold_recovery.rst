@@ -21,9 +21,9 @@ joined two flops on one clock leaf. On the other hops the two clock paths part
 higher in the tree, the 5% derates on the unshared part read as 25 ps of skew at
 the median, and the 20 ps repair margin then asks for a buffer on nearly every
 hop. A trial at the clock tree stage (scratch, on run 25's placement) showed the
-second part too: with the chains ordered by leaf, hops on one leaf read about
-16 ps of slack without a buffer, so the 20 ps margin still put a buffer on 1,700
-of them. The margin is there because timing before routing reads the skew between
+second part too: with the chains ordered by leaf, the 20 ps margin still put
+1,788 buffers on 1,700 hops within one leaf, and six of them sampled at
+placement read 12.4 to 18.5 ps of slack without their buffer. The margin is there because timing before routing reads the skew between
 distant flops 9 to 15 ps better than sign-off does (RR-1). Between two flops on
 one leaf the clock paths part only on the leaf net, and CRPR credits the rest, so
 that error does not arise.
@@ -38,8 +38,9 @@ macros earlier would move the miss to setup, and the class is left as it is
 An input port is checked with no delay outside, from the mean clock arrival at
 the port registers, and the integration notes promise the top the hold slack of
 release 1.0 at each interface (RR-4). These buffers keep those margins, and the
-class is left as it is. The 105 buffers between registers are on short paths
-between flops on different subtrees, and are left too.
+class is left as it is. The 105 buffers between registers lose the same derates
+between subtrees (skew 24.4 ps at the median against a nominal 0.1 ps), and
+are left too, being few.
 
 Changes
 -------

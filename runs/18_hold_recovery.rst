@@ -413,6 +413,16 @@ congestion reading. The ECO adds 11 to 13 ps at SS, so the ECO'd database of
 run 27 would land about 3 to 5 ps after release 1.0's. Run 27 was not signed off
 and the ECO was not run on it.
 
+Run 27 has a hold miss. With the same extraction and the block's functional
+constraints at FF, the path from ``scan_in[1]`` to the first flop of its chain
+(``u_replay_queue.g_entry[35].entry[22]$_DFF_P_/SI``) reads -0.52 ps, and the
+other scan inputs follow at 15.6 ps and more with the flow's 10 ps removed. The
+nearest-step order cuts the core domain's chains wherever a length of 784 or
+785 flops ends, so a chain can start far from the scan ports at the southwest
+corner, on a long wire that placement timing reads too well (RR-1). A third
+order must start each chain near its port, or the scan input buffer must sit
+beside the chain's first flop.
+
 Not checked
 -----------
 

@@ -25,4 +25,4 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 24,clean checkout of 36f2eb4 on an empty build folder in one make signoff RELEASE=1 (release 1.0),6_final database netlist and DEF of both databases byte-equal to runs 18 and 22; SIGNOFF PASS tcu (29) and tcu_eco (30) with --release and the lock; targets; scan shift; four-state; own checks; 5 h 51 min,0.0233 / 0.0101,0.0 / 0.0,0.0050 / 0.0104,0,0,,17_release.rst
 25,RTL at REPLAY_DEPTH 37 (48035 cells at synthesis) with the scan chains in clock-tree order; hops within one leaf repaired to 12 ps; 4 and 10 ps more hold asked at the data and scan inputs,6_final and GDS; full sign-off PASS (28 checks); targets; scan shift 9 of 9; four-state; 3364 hold buffers (9042 in 1.0); detailed route 1 h 10 min,0.0248,0.0,0.0065,0,0,15515.2,18_hold_recovery.rst
 26,kit update ECO on run 25's database routed by the stale-contact rule (1 net) instead of a named pin,6_final and GDS; full sign-off PASS (29 checks); targets; scan shift; banned; frozen grid; unchanged cells in place; hold margins miss the clk arrival at SS by 1.4 ps (pending); 3369 hold buffers; 59826 cells; route 1 h 18 min,0.0102,0.0,0.0123,0,0,,18_hold_recovery.rst
-27,as run 25 with the scan chains in nearest-step tree order (34625 um flop to flop),5_2_route clean in 1 h 4 min; 3468 hold buffers; clk arrival at SS 321.56 ps by the flow's extraction (run 25: 323.16); not signed off; ECO not run,,,,0,0,,18_hold_recovery.rst
+27,as run 25 with the scan chains in nearest-step tree order (34625 um flop to flop),6_final and GDS; 3468 hold buffers; clk arrival at SS 321.56 ps by the flow extraction (run 25: 323.16); hold -0.52 ps at FF on scan_in[1] by the same extraction; not signed off; ECO not run,,,-0.0005,0,0,,18_hold_recovery.rst

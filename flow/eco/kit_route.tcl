@@ -17,6 +17,24 @@ foreach net $stale {
 }
 puts "kit_route: wires taken off [llength $stale] nets with a stale pin contact"
 
+# Take the wires off the nets with a non-default rule
+# The router narrows such a net to the default width and spacing where it meets
+# a pin. That taper is not written to the database, so a wire read back is checked
+# at the rule's spacing along its whole length, and each kept contact of a clock
+# trunk or root net beside a supply rail reads as a spacing violation: 1,165 of
+# the 3,822 violations after the second pass of run 29, unchanged in its third.
+# Routed again from the start, under the same rule and on the clock layers that
+# the database holds, each net is tapered as in the closed flow. The clock tree's
+# cells and sinks are unchanged.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr ruled
+  }
+}
+puts "kit_route: wires taken off $ruled nets with a non-default rule"
+
 # Count the nets left to route
 set open_nets 0
 foreach net [$block getNets] {
@@ -31,8 +49,10 @@ puts "kit_route: $open_nets nets to route"
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/kit_congestion_$::env(KIT_ROUTE_OUT).rpt -verbose
 
 # Route the open nets around the existing wires
+# The violations of every pass are written beside the final report, so that a
+# route that stalls can be read where it stalls, while it runs (run 29).
 detailed_route -output_drc $::env(REPORTS_DIR)/kit_route_drc_$::env(KIT_ROUTE_OUT).rpt \
-  -output_maze $::env(RESULTS_DIR)/kit_maze.log -verbose 1
+  -output_maze $::env(RESULTS_DIR)/kit_maze.log -drc_report_iter_step 1 -verbose 1
 
 # Repair antennas on the new wires
 for {set round 1} {$round <= 3} {incr round} {

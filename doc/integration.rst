@@ -122,12 +122,13 @@ Hold margin at the boundary
 
 Every input is checked for hold with no delay outside, counted from the mean
 clock arrival at the block's registers. In the ECO'd database of release 1.1
-that arrival is 193.4 ps after the edge at the ``clk`` pin at FF and 336.1 ps
+that arrival is 189.3 ps after the edge at the ``clk`` pin at FF and 328.4 ps
 at SS (190.0 and 329.7 ps in release 1.0). The worst hold slack of the ECO'd
-database is +12.34 ps at FF, inside the block, and every interface keeps at
+database is +10.82 ps at FF, inside the block, and every interface keeps at
 least the margin of release 1.0. The figures below come from the sign-off runs
-of release 1.1 (runs 25 and 26), read by ``tests/hold_margins.py``, which
-``make signoff-eco`` runs with release 1.0's figures as floors.
+of the head of main (run 28, closed, and run 31, ECO'd), read by
+``tests/hold_margins.py``, which ``make signoff-eco`` runs with release 1.0's
+figures as floors. The release run of 1.1 is not made yet.
 
 .. list-table::
    :header-rows: 1
@@ -138,24 +139,24 @@ of release 1.1 (runs 25 and 26), read by ``tests/hold_margins.py``, which
      - the same, closed 1.1
      - ECO'd 1.0
    * - request lanes (``req*``)
-     - 20.87 ps
-     - 18.62 ps
+     - 21.12 ps
+     - 22.64 ps
      - 19.76 ps
    * - line-tag port (``line_*``)
-     - 20.05 ps
-     - 20.50 ps
+     - 17.80 ps
+     - 18.61 ps
      - 16.81 ps
    * - policy link (``pol_*``)
-     - 23.56 ps
-     - 23.32 ps
+     - 28.39 ps
+     - 28.96 ps
      - 20.97 ps
    * - APB (``apb_*``)
-     - 23.60 ps
-     - 23.58 ps
+     - 23.12 ps
+     - 23.29 ps
      - 21.92 ps
    * - scan inputs (``scan_in*``, ``scan_apb_in``)
-     - 26.95 ps
-     - 16.84 ps
+     - 25.59 ps
+     - 17.38 ps
      - 11.52 ps
 
 Inside the block the smallest hold slacks are on the SRAM inputs, where the
@@ -164,7 +165,7 @@ leaf, which the flow repairs to a margin of 12 ps.
 
 The slack of an interface is what the chip top can spend. A register outside
 that launches into the block may clock earlier than the block's capture time
-(the arrival at its ``clk`` pin plus 193.4 ps at FF in the ECO'd database) by
+(the arrival at its ``clk`` pin plus 189.3 ps at FF in the ECO'd database) by
 no more than its own minimum delay to the port plus that slack. The figures
 include the 8 ps hold uncertainty, so do not count it again.
 
@@ -313,11 +314,14 @@ LVT cell of the same footprint, and the nets of the changed cells are routed
 again. The outline, pins and pin order, the SRAM placement, the clock tree and
 the supply grid are the closed database's. The 13 dummy loads of the clock tree
 are the one change to the tree, each the LVT cell of the same footprint in the
-same place. Its SPEF and Liberty views are extracted with the update's rules.
+same place. The ECO routes the tree's 365 nets with a non-default rule (its
+root and trunk) again under that rule, so the ECO'd clock wiring is its own,
+with the same cells, places and sinks. Its SPEF and Liberty views are extracted
+with the update's rules.
 
 Place the ECO'd database. In release 1.1 it signs off against the same limits
-with the update's extraction (run 26). Its figures, from run 26's sign-off run,
-with release 1.0's in brackets:
+with the update's extraction. Its figures, from the sign-off run of the head of
+main (run 31), with release 1.0's in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -328,32 +332,27 @@ with release 1.0's in brackets:
      - TT
      - FF
    * - mean clock arrival at the ``clk`` port registers, from the ``clk`` pin
-     - 336.1 ps (329.7)
-     - 244.6 ps (240.2)
-     - 193.4 ps (190.0)
+     - 328.4 ps (329.7)
+     - 239.3 ps (240.2)
+     - 189.3 ps (190.0)
    * - mean clock arrival at the ``pclk`` port registers, from the ``pclk`` pin
-     - 87.4 ps (87.4)
-     - 63.1 ps (63.1)
-     - 49.6 ps (49.6)
+     - 87.8 ps (87.4)
+     - 63.4 ps (63.1)
+     - 49.8 ps (49.6)
    * - worst setup slack, functional mode
-     - +10.2 ps (+10.1)
-     - +191.4 ps (+203.9)
-     - +277.9 ps (+288.4)
+     - +11.2 ps (+10.1)
+     - +199.7 ps (+203.9)
+     - +283.8 ps (+288.4)
    * - worst hold slack, functional mode
      - +38.3 ps (+17.9)
-     - +21.9 ps (+14.7)
-     - +12.3 ps (+10.4)
+     - +21.8 ps (+14.7)
+     - +10.8 ps (+10.4)
 
-The ``clk`` arrival at SS is 6.4 ps later than release 1.0's, more than the
-5 ps that release 1.1 aims for. A top built on release 1.0 that balanced its
-clock to the block's arrival sees that much more skew at SS. The closed
-database's arrivals, from run 25, are 323.2, 235.5 and 186.7 ps at ``clk`` and
-85.2, 61.8 and 48.6 ps at ``pclk``. The flow at the head of main routes the clock tree's
-trunk at double spacing, and its closed database (run 28) gives 317.3, 231.4
-and 183.4 ps at ``clk`` and 85.3, 61.8 and 48.8 ps at ``pclk``, within 1.3 ps
-of release 1.0's closed database; its ECO'd database is not built yet, and the
-figures of this section stay run 26's until it is. The static drop of the ECO'd database is
-2.23% on VDD at 64.97 mW, and its clock-pin slew is 54.2 ps at TT.
+Every arrival is within 1.3 ps of release 1.0's, so a top balanced to 1.0's
+arrivals keeps its skew to within that. The closed database (run 28) gives
+317.3, 231.4 and 183.4 ps at ``clk`` and 85.3, 61.8 and 48.8 ps at ``pclk``.
+The static drop of the ECO'd database is 2.23% on VDD at 64.91 mW, and its
+clock-pin slew is 54.3 ps at TT.
 
 The supply feed is the same as the closed database's: five points 4 um apart
 along the M9 strap under each bump's 16 um pad, 12 bumps a rail.
@@ -363,8 +362,8 @@ Changes from release 1.0
 
 Release 1.1 is a drop-in for release 1.0. The RTL, the constraints, the outline,
 the pins and pin order, the SRAM placement and the supply grid are those of
-1.0. The block carries 3,369 hold buffers instead of 9,046, and 59,826 cells
-instead of 65,431. The scan chains keep their ports, domains and lengths, but
+1.0. The ECO'd block carries 3,325 hold buffers instead of 9,046, and 59,780
+cells instead of 65,431. The scan chains keep their ports, domains and lengths, but
 their order is new: each chain follows the built clock tree, so that most hops
 join flops on one clock leaf. Take the chain order from the flow's
 ``scan_chains_tree.txt`` (one line a flop, scan input first) and generate the

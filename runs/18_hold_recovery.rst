@@ -556,11 +556,196 @@ main is therefore not built, and the clock arrival stays pending with run 26's
 figure.
 
 
+Run 30: the kit route's violations by pass
+------------------------------------------
+
+The kit route now writes its violations after every pass
+(``-drc_report_iter_step 1``). Run 30 repeated run 29's route with that one
+change, on run 29's replacement, and was stopped after its third pass, once the
+cause could be read. Its passes gave the same counts as run 29's (30,026, 3,822,
+2,831). After the second pass, 1,165 of the 3,822 violations lay between a clock
+net that carries a non-default rule and a supply rail, 850 on the trunk nets of
+``flow/clock_ndr.tcl`` and 315 on the clock tree's own root nets, all of them
+spacing on M1 (450), M2 (713) or M3 (2). After the third pass the same 1,165 were
+still there. A typical one sits at the M1 enclosure of a contact on a pin of one of
+the net's clock buffers, 18 nm from the rail, where the rule asks 36 nm:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:clknet_5_0__leaf_clk_regs net:VSS
+           bbox = (16.1100, 31.8690) - (16.1460, 31.8870) on Layer M1
+
+The closed route had left these contacts clean. The router narrows a net with a
+non-default rule to the default width and spacing where it meets a pin, and marks
+those shapes as tapered. The database keeps the shapes but not the mark, and the
+router's reader of an existing wire (in its source, the routine that loads a
+net's database wire) gives no kept shape a taper. In the ECO
+session every kept contact of a ruled net is therefore judged at the rule's
+spacing, and the router rips up the clock nets at their pins and routes them
+again piece by piece. With only the 111 root nets ruled (release 1.0, run 26)
+that ended clean; with 365 it left 12 violations that two passes did not move
+(run 29).
+
+The kit route now takes the wires off the 365 nets with a rule and routes them
+again from the start, under the same rule and on the clock layers that the
+database holds (M4 to M7, the closed flow's), so that each is tapered at its pins
+as in the closed flow (commit 8ff49f4). The clock tree's cells, places and sinks
+are unchanged, which is what the [frozen] table's ``clock_tree`` compares; its
+wires are the ECO's.
+
+Run 31: the kit update on run 28, with the ruled nets routed again
+------------------------------------------------------------------
+
+``make eco-final`` at commit 8ff49f4 took run 29's replacement (7,869 cells
+decomposed into 16,211, 3,759 swapped, 1 hold buffer). The route took no net by
+the stale-contact rule and 365 by their rule, and routed 26,103 open nets, clean
+after its ninth pass, in 2 h 0 min 18 s on 14 threads at up to 28.9 GB (run 26:
+1 h 18 min 28 s), with no antenna violation:
+
+.. code-block:: text
+
+   kit_route: wires taken off 0 nets with a stale pin contact
+   kit_route: wires taken off 365 nets with a non-default rule
+   kit_route: 26103 nets to route
+   [INFO DRT-0199]   Number of violations = 29031.
+   [INFO DRT-0199]   Number of violations = 2612.
+   [INFO DRT-0199]   Number of violations = 1602.
+   [INFO DRT-0199]   Number of violations = 406.
+   [INFO DRT-0199]   Number of violations = 121.
+   [INFO DRT-0199]   Number of violations = 36.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+
+After the second pass the rule-against-rail violations were 43 (1,165 in run
+30). The setup fix started from -29.9 ps (flow extraction; run 26: -46.0 ps) and
+swapped 36 cells in four rounds to +11.2 ps, hold +10.8 ps.
+
+The paths before the fix were read with ``report_checks -path_delay max
+-path_group clk`` on the routed database before the fix
+(``5_2_route_drt.odb``), loaded and extracted as the fix loads it. The eight
+endpoints below 0 are all write-data inputs of the tag SRAMs (``wd_in``: six
+of bank 0, one each of banks 1 and 2). The worst, from
+``u_store_buffer.state_q[0][2]`` to ``u_tag_banks.u_bank0.u_ram/wd_in[52]``,
+ends in four hold buffers of the SRAM's 50 ps hold (hold12109 to hold12112,
+174 ps together) and passes a net of fanout 26 (``place7287``, 100 ps) that
+drives an OR2 of a decomposition (``kit_eco_1220``, 69 ps at a 177 ps input
+slew). The fix swapped the logic cells of that path and of the next ones to
+faster flavours of the same footprint (``kit_eco_1220`` and ``_50974_`` from R
+to L, ``place7287`` from L to SL first), so no cell moved.
+
+``make signoff-eco`` gave SIGNOFF PASS on tcu_eco with 29 checks, and recorded
+its figures in runs/signoff.csv. The target scripts (SLVT 2.15%, routed
+utilization 55.64%), the scan shift simulation of the ECO'd netlist (9 chains,
+6,373 flops), the banned-cell check, the frozen grid check (67,611 lines) and the
+check of unchanged cells passed:
+
+.. code-block:: text
+
+   check_moved: 55587 cells before and 63939 after, filler left out
+   check_moved: 47716 cells in place with their footprint, 7871 listed cells moved or resized
+   check_moved: PASS
+
+``tests/hold_margins.py`` passed on every figure:
+
+.. code-block:: text
+
+   hold_margins: request lanes 21.12 ps at FF, at least 19.76 ps
+   hold_margins: line-tag port 17.80 ps at FF, at least 16.81 ps
+   hold_margins: policy link 28.39 ps at FF, at least 20.97 ps
+   hold_margins: APB 23.12 ps at FF, at least 21.92 ps
+   hold_margins: scan inputs 25.59 ps at FF, at least 11.52 ps
+   hold_margins: inside the block at least 10.82 ps over both modes and three corners
+   hold_margins: clk arrives 328.4 ps at SS, -1.3 ps from 329.7 ps
+   hold_margins: clk arrives 239.3 ps at TT, -0.9 ps from 240.2 ps
+   hold_margins: clk arrives 189.3 ps at FF, -0.7 ps from 190.0 ps
+   hold_margins: pclk arrives 87.8 ps at SS, +0.4 ps from 87.4 ps
+   hold_margins: pclk arrives 63.4 ps at TT, +0.3 ps from 63.1 ps
+   hold_margins: pclk arrives 49.8 ps at FF, +0.2 ps from 49.6 ps
+   hold_margins: PASS
+
+The ECO added 11.1, 7.9 and 5.9 ps to the closed database's mean ``clk`` arrival
+at SS, TT and FF (run 28: 317.3 / 231.4 / 183.4 ps). The hold-buffer report on
+the sign-off parasitics at FF counts 3,325 buffers: 205 on scan hops, 1,682 on
+SRAM inputs, 91 between registers, 1,342 on input ports and 5 on ``scan_en``.
+The worst hold is the SRAM input ``u_tag_banks.u_bank1.u_ram/addr_in[2]`` at
++10.82 ps, then scan hops within one leaf from +13.04 ps.
+
+The release 1.1 figures of the head of main against release 1.0's ECO'd
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - release 1.0 (run 22)
+     - run 31
+   * - hold buffers (FF report on the sign-off parasitics)
+     - at most 6,000
+     - 9,046
+     - 3,325
+   * - cells
+     - at most 62,500
+     - 65,431
+     - 59,780
+   * - power at TT, workload
+     - below 65.09 mW
+     - 65.09 mW
+     - 64.91 mW
+   * - hold at FF by interface: lanes, line, policy, APB, scan
+     - at least 1.0's
+     - 19.76, 16.81, 20.97, 21.92, 11.52 ps
+     - 21.12, 17.80, 28.39, 23.12, 25.59 ps
+   * - hold inside the block, both modes, every corner
+     - at least 6 ps
+     - 10.36 ps at FF
+     - 10.82 ps at FF
+   * - mean ``clk`` arrival at the port registers, SS / TT / FF
+     - within 5 ps of 1.0
+     - 329.7 / 240.2 / 190.0 ps
+     - 328.4 / 239.3 / 189.3 ps
+   * - mean ``pclk`` arrival, SS / TT / FF
+     - within 5 ps of 1.0
+     - 87.4 / 63.1 / 49.6 ps
+     - 87.8 / 63.4 / 49.8 ps
+   * - setup at SS
+     - slack at least 0
+     - +10.1 ps
+     - +11.2 ps
+   * - static drop, VDD
+     - at most 2.5%
+     - 2.23%
+     - 2.23%
+   * - SLVT share
+     - at most 28%
+     - 1.93%
+     - 2.15%
+   * - utilization over the L, routed
+     - reported
+     - 57.06%
+     - 55.64%
+   * - ECO route
+     - reported
+     - 1 h 34 min 42 s
+     - 2 h 0 min 18 s
+
+Attempt 3 on the clock arrival, the double-spaced trunk of runs 28 to 31, meets
+it in the ECO'd database, and the row in signoff/pending is closed.
+
+
 Not checked
 -----------
 
-- The rule against DRT-1231 was not shown on release 1.0's stopping pin.
+- The rule against DRT-1231 was not shown on release 1.0's stopping pin:
+  release 1.0's closed database was rebuilt to global routing only.
+  ``tests/eco/stale_on_pin.tcl`` is written for it. On run 29's replacement
+  it reports the rule taking no net and the net of
+  ``u_issue.p2_check_q[0][64]$_DFF_P_/D`` kept, as the kit route found, and it
+  fails on a pin that does not exist (``stale_on_pin: FAIL no pin
+  u_nothing/X``). It has not been run on release 1.0's database.
 - No release run of 1.1 has been made. runs/signoff.csv holds run 28's figures
-  for tcu and run 26's for tcu_eco, each from a whole sign-off run.
-- Run 29's route was stopped before it wrote where its 12 violations sit.
-- The worst setup paths of the ECO before its fix (-46.0 ps) were not read.
+  for tcu and run 31's for tcu_eco, each from a whole sign-off run.
+- Where run 29's 12 violations sat was not read; run 30 found the cause in
+  its earlier passes, and run 31 does not show whether the 12 were of that cause.

@@ -28,3 +28,5 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 27,as run 25 with the scan chains in nearest-step tree order (34625 um flop to flop),6_final and GDS; 3468 hold buffers; clk arrival at SS 321.56 ps by the flow extraction (run 25: 323.16); hold -0.52 ps at FF on scan_in[1] by the same extraction; not signed off; ECO not run,,,-0.0005,0,0,,18_hold_recovery.rst
 28,as run 25 (Hilbert tree order) with the clock tree's 254 trunk nets at double spacing from global routing,6_final and GDS; full sign-off PASS (28 checks); targets; scan shift 9 of 9; four-state; hold margins; 3324 hold buffers; clk arrival 317.3 / 231.4 / 183.4 ps; detailed route 2 h 1 min,0.0135,0.0,0.0127,0,0,15512.8,18_hold_recovery.rst
 29,kit update ECO on run 28's database; stale-contact rule took no net,ECO route stopped in its tenth pass after about 2 h with 12 violations on M2 and M3; not signed off,,,,,12,,18_hold_recovery.rst
+30,run 29's replacement; kit route writing its violations after every pass,ECO route stopped after its third pass (30026 / 3822 / 2831 violations); 1165 of them between a ruled clock net and a supply rail; not signed off,,,,,2831,,18_hold_recovery.rst
+31,kit update ECO on run 28's database with the 365 ruled clock nets routed again from the start (8ff49f4),6_final and GDS; ECO route clean in 2 h 0 min; full sign-off PASS (29 checks); targets; scan shift 9 of 9; banned; frozen grid; unchanged cells; hold margins; 3325 hold buffers; clk arrival 328.4 / 239.3 / 189.3 ps,0.0112,0.0,0.0108,0,0,16004.9,18_hold_recovery.rst

@@ -210,21 +210,29 @@ scan-shift: final
 	tests/scan_shift.sh
 
 # Full sign-off from the committed files
-# Both databases are built first: the closed one, then the ECO that takes the kit
-# update on it. The closed database is then signed off, and the ECO'd one against
-# the same limits. A sign-off runs even when the other fails, so that one build
-# gives every miss; the ECO'd database is judged only if its flow ended. Outside a
-# release the command's records go to runs/signoff.csv. Building both before judging either
-# lets a run that is cut resume from the stamps and sign both off in one sitting.
+# Both databases are built, and each is signed off against the same limits: the
+# closed one as soon as its flow has ended, beside the ECO that takes the kit
+# update on it, and the ECO'd one after the ECO. The closed sign-off runs on
+# SIGNOFF_SIDE_JOBS jobs there, so that it and the ECO's 14 threads share the
+# cores without changing the ECO's thread count. A sign-off runs even when the
+# other fails, so that one build gives every miss; the ECO'd database is judged
+# only if its flow ended. Outside a release the command's records go to
+# runs/signoff.csv. A run that is cut resumes from the stamps.
 # A release run (make signoff RELEASE=1) adds the command's release bars and
 # compares its figures with runs/signoff.csv instead of writing them, since the
 # command writes the record only in a run of its own.
 SIGNOFF_JOBS ?= 12
+SIGNOFF_SIDE_JOBS ?= 4
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release,--record)
 signoff:
+	@mkdir -p build
+	$(MAKE) --no-print-directory final || { echo "signoff: the closed flow failed"; exit 1; }
 	status=0; eco=1; \
+	$(MAKE) --no-print-directory signoff-closed SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) > build/signoff_closed.log 2>&1 & closed=$$!; \
 	$(MAKE) --no-print-directory eco-final || { status=1; eco=0; echo "signoff: the ECO flow failed"; }; \
-	$(MAKE) --no-print-directory signoff-closed || status=1; \
+	wait $$closed || status=1; \
+	echo "signoff: log of the closed sign-off, which ran beside the ECO"; \
+	cat build/signoff_closed.log; \
 	if [ $$eco -eq 1 ]; then $(MAKE) --no-print-directory signoff-eco || status=1; \
 	else echo "signoff: the ECO'd database is not judged"; fi; \
 	exit $$status

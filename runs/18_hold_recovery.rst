@@ -735,6 +735,26 @@ Attempt 3 on the clock arrival, the double-spaced trunk of runs 28 to 31, meets
 it in the ECO'd database, and the row in signoff/pending is closed.
 
 
+Sign-offs beside the ECO
+------------------------
+
+Run 31's stage times put a serial release run at about 6 h: the closed flow
+about 2 h 50 min (release 1.0's 44 min outside detailed routing plus run 28's
+2 h 1 min), the ECO about 2 h 17 min (1.0's 17 min outside its route plus run
+31's 2 h 0 min), and the two sign-offs with their scripts about 57 min as in
+1.0. ``make signoff`` now starts the closed sign-off as soon as the closed flow
+has ended and runs it on 4 jobs beside the ECO, whose 14 threads are kept, then
+signs off the ECO'd database (commit 592e157).
+
+The new recipe was run once on the built databases of runs 28 and 31, where
+every stage was unchanged. The closed sign-off on 4 jobs, with its target
+scripts, scan shift, four-state run and hold margins, took 26 min 32 s
+(SIGNOFF PASS, 28 checks); the ECO'd sign-off with its scripts took 13 min
+(SIGNOFF PASS, 29 checks), and every script passed. Both wrote their figures
+to runs/signoff.csv again, and the file is unchanged. A release run on this
+recipe is estimated at about 5 h 20 min; it has not been timed.
+
+
 Not checked
 -----------
 

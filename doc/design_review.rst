@@ -323,7 +323,7 @@ case and the run or test that covers it.
      - The setup margin stays at 5 ps and the SRAM inputs keep their repair
        (1,714 buffers in run 25). The RSZ-0064 warning of each repair pass is
        read in the run record.
-     - run 25, run record 18
+     - runs 25 and 28, run record 18
    * - RR-3
      - The kit-update ECO repairs hold to 8 ps under the update's extraction,
        about 2 ps better than the kit's at FF, so a closed database recovered

@@ -466,9 +466,10 @@ repeated run 25's (3,187 hold buffers, 5,604 hops on a shared leaf).
 
 Global routing ended with no overflow and added 137 hold buffers. Repair at the
 clock tree and at global routing each warned ``RSZ-0064`` once, as in run 25;
-the last line of the global-route pass names a marked hop within one leaf,
-``u_store_buffer.g_entry[7].row[2]$_DFF_P_/SI``, at 12.98 ps, which that pass
-may not touch. Detailed
+the last line of the global-route pass names the scan input
+``u_store_buffer.g_entry[7].row[2]$_DFF_P_/SI`` at 12.98 ps, above the 12 ps
+margin of hops within one leaf and below the 20 ps margin. Whether that hop is
+one of the marked ones was not queried. Detailed
 routing ended clean after 2 h 1 min 26 s on 12 threads at up to 25.2 GB, against
 1 h 9 min 46 s for run 25: the second and third passes took 29 min each, where
 run 27's took 18 and 12 min. For the first 22 min the clock tree and global route

@@ -759,6 +759,12 @@ scripts, scan shift, four-state run and hold margins, took 26 min 32 s
 to runs/signoff.csv again, and the file is unchanged. A release run on this
 recipe is estimated at about 5 h 20 min; it has not been timed.
 
+The CI build of a clean clone at 1b33726, which runs the flow through
+placement on 4 threads, wrote ``1_2_yosys.v``, ``1_synth.odb``,
+``2_floorplan.odb`` and ``3_5_place_dp.odb`` byte for byte equal to those of
+the project's build folder, which runs 25 to 31 share. The stages after
+placement were not rebuilt from a clean clone.
+
 
 Not checked
 -----------

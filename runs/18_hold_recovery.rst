@@ -762,8 +762,18 @@ recipe is estimated at about 5 h 20 min; it has not been timed.
 The CI build of a clean clone at 1b33726, which runs the flow through
 placement on 4 threads, wrote ``1_2_yosys.v``, ``1_synth.odb``,
 ``2_floorplan.odb`` and ``3_5_place_dp.odb`` byte for byte equal to those of
-the project's build folder, which runs 25 to 31 share. The stages after
-placement were not rebuilt from a clean clone.
+the project's build folder, which runs 25 to 31 share. ``make grt`` was then
+run in that clone, with stage stamps equal to the project's. The scan chain
+listing and ``4_cts.odb`` are byte for byte equal. ``5_1_grt.odb`` is not: 344
+bytes differ, while its DEF, the global routing guides of every net in their
+order and the stage log (but for run times) are equal. The difference is the
+numbering of the pin-access classes of ``BUFx16f_ASAP7_75t_R``, which the
+stage's pin access computes: two instances (``load_slew13227``,
+``wire13229``) carry class 2 in one database and 3 in the other, with the same
+preferred access points. Whether detailed routing then differs was not run.
+The sign-off command's record check allows 2% on each figure, slack on the
+scale of the period, so a release run can pass it without equal databases, but
+the release's figures would then be its own, not run 28's and run 31's.
 
 
 Not checked

@@ -30,3 +30,4 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 29,kit update ECO on run 28's database; stale-contact rule took no net,ECO route stopped in its tenth pass after about 2 h with 12 violations on M2 and M3; not signed off,,,,,12,,18_hold_recovery.rst
 30,run 29's replacement; kit route writing its violations after every pass,ECO route stopped after its third pass (30026 / 3822 / 2831 violations); 1165 of them between a ruled clock net and a supply rail; not signed off,,,,,2831,,18_hold_recovery.rst
 31,kit update ECO on run 28's database with the 365 ruled clock nets routed again from the start (8ff49f4),6_final and GDS; ECO route clean in 2 h 0 min; full sign-off PASS (29 checks); targets; scan shift 9 of 9; banned; frozen grid; unchanged cells; hold margins; 3325 hold buffers; clk arrival 328.4 / 239.3 / 189.3 ps,0.0112,0.0,0.0108,0,0,16004.9,18_hold_recovery.rst
+32,clean checkout of db6b617 on an empty build folder in one make signoff RELEASE=1 (release 1.1),6_final database netlist and DEF of both databases byte-equal to runs 28 and 31; SIGNOFF PASS tcu (29) and tcu_eco (30) with --release and the lock; targets; scan shift; four-state; own checks; hold margins; 4 h 8 min,0.0135 / 0.0112,0.0 / 0.0,0.0127 / 0.0108,0,0,,19_release_1_1.rst

@@ -314,7 +314,7 @@ case and the run or test that covers it.
        scan hops whose two flops share a clock leaf get 12 ps, because their
        clock paths part on the leaf net alone. Every change is judged on the
        sign-off timing of the routed database in both modes at SS, TT and FF.
-     - runs 25, 26, 28 and 31, ``tests/hold_margins.py``
+     - runs 25, 26, 28, 31 and the release run 32, ``tests/hold_margins.py``
    * - RR-2
      - Hold repair keeps the setup margin, so raising it would leave the SRAM
        write data, which limit setup too, with the fakeram's 50 ps hold
@@ -332,7 +332,7 @@ case and the run or test that covers it.
      - Both floors stay as in release 1.0 (20 ps in the closed flow, 8 ps in
        the ECO). The recovery comes from the skew of the scan hops, not from a
        lower floor. Each stage counts the hold buffers that it adds.
-     - runs 25, 26, 28 and 31
+     - runs 25, 26, 28, 31 and the release run 32
    * - RR-4
      - A 5 ps floor would spend margins that the integration notes gave the top
        (19.76, 16.81, 20.97, 21.92 and 11.52 ps at FF), and flat timing reads
@@ -342,7 +342,7 @@ case and the run or test that covers it.
        more at the scan inputs. ``make signoff-eco`` fails unless every
        interface keeps 1.0's figure, the inside keeps 6 ps in both modes and
        the port registers' clock arrival stays within 5 ps of 1.0's.
-     - runs 26 and 31, ``tests/hold_margins.py``
+     - runs 26, 31 and 32, ``tests/hold_margins.py``
    * - RR-5
      - A placement check that lets only the decomposition's cells move fails on
        a correct ECO, since the ECO's repair also resizes closed cells to other
@@ -351,4 +351,4 @@ case and the run or test that covers it.
      - The replacement step lists every closed cell that it replaced, swapped,
        resized or removed. ``tests/eco/check_moved.sh`` admits those and fails
        on any other cell that moved, turned, changed footprint or is gone.
-     - runs 26 and 31, ``tests/eco/check_moved.sh``
+     - runs 26, 31 and 32, ``tests/eco/check_moved.sh``

@@ -125,10 +125,10 @@ clock arrival at the block's registers. In the ECO'd database of release 1.1
 that arrival is 189.3 ps after the edge at the ``clk`` pin at FF and 328.4 ps
 at SS (190.0 and 329.7 ps in release 1.0). The worst hold slack of the ECO'd
 database is +10.82 ps at FF, inside the block, and every interface keeps at
-least the margin of release 1.0. The figures below come from the sign-off runs
-of the head of main (run 28, closed, and run 31, ECO'd), read by
-``tests/hold_margins.py``, which ``make signoff-eco`` runs with release 1.0's
-figures as floors. The release run of 1.1 is not made yet.
+least the margin of release 1.0. The figures below come from release 1.1's
+run (run 32), whose databases and figures equal those of runs 28 (closed) and
+31 (ECO'd), read by ``tests/hold_margins.py``, which ``make signoff-eco`` runs
+with release 1.0's figures as floors.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +320,8 @@ with the same cells, places and sinks. Its SPEF and Liberty views are extracted
 with the update's rules.
 
 Place the ECO'd database. In release 1.1 it signs off against the same limits
-with the update's extraction. Its figures, from the sign-off run of the head of
-main (run 31), with release 1.0's in brackets:
+with the update's extraction. Its figures, from release 1.1's run (run 32,
+equal to run 31's), with release 1.0's in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +349,7 @@ main (run 31), with release 1.0's in brackets:
      - +10.8 ps (+10.4)
 
 Every arrival is within 1.3 ps of release 1.0's, so a top balanced to 1.0's
-arrivals keeps its skew to within that. The closed database (run 28) gives
+arrivals keeps its skew to within that. The closed database (runs 28 and 32) gives
 317.3, 231.4 and 183.4 ps at ``clk`` and 85.3, 61.8 and 48.8 ps at ``pclk``.
 The static drop of the ECO'd database is 2.23% on VDD at 64.91 mW, and its
 clock-pin slew is 54.3 ps at TT.
@@ -360,7 +360,8 @@ along the M9 strap under each bump's 16 um pad, 12 bumps a rail.
 Changes from release 1.0
 ------------------------
 
-Release 1.1 is a drop-in for release 1.0. The RTL, the constraints, the outline,
+Release 1.1 is commit db6b617 (tag ``v1.1``). It is a drop-in for release
+1.0. The RTL, the constraints, the outline,
 the pins and pin order, the SRAM placement and the supply grid are those of
 1.0. The ECO'd block carries 3,325 hold buffers instead of 9,046, and 59,780
 cells instead of 65,431. The scan chains keep their ports, domains and lengths, but
@@ -368,7 +369,9 @@ their order is new: each chain follows the built clock tree, so that most hops
 join flops on one clock leaf. Take the chain order from the flow's
 ``scan_chains_tree.txt`` (one line a flop, scan input first) and generate the
 test patterns again. The hold margins by interface and the clock arrivals above
-replace 1.0's.
+replace 1.0's. ``make views`` was built from the release run's databases and
+each LEF passed the scratch-top check; whether those LEF files equal 1.0's was
+not compared, and the Liberty views, SPEF and netlists are new.
 
 Building the views
 ------------------

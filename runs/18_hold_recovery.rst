@@ -786,7 +786,8 @@ Not checked
   ``u_issue.p2_check_q[0][64]$_DFF_P_/D`` kept, as the kit route found, and it
   fails on a pin that does not exist (``stale_on_pin: FAIL no pin
   u_nothing/X``). It has not been run on release 1.0's database.
-- No release run of 1.1 has been made. runs/signoff.csv holds run 28's figures
-  for tcu and run 31's for tcu_eco, each from a whole sign-off run.
+- runs/signoff.csv holds run 28's figures for tcu and run 31's for tcu_eco,
+  each from a whole sign-off run. The release run of 1.1 (run 32) rebuilt both
+  databases byte for byte and is recorded in run record 19.
 - Where run 29's 12 violations sat was not read; run 30 found the cause in
   its earlier passes, and run 31 does not show whether the 12 were of that cause.

@@ -62,8 +62,8 @@ The closed GDS was written 1 h 59 min 33 s after the start. The SPEF files
 differ from run 28's only in their ``*DATE`` line. The GDS has the same
 9,560,478 records, and read record by record only the library header and 195
 structure headers differ, in their date fields. The SDC files written by the
-stages hold the same lines as run 28's in another order (the two derate lines
-of the rule SRAM), sorted line by line they are equal.
+stages hold the same lines as run 28's in another order (the derate lines of
+the two SRAM masters); sorted line by line they are equal.
 
 Global routing was byte for byte equal here. In the CI clone of run record 18,
 ``5_1_grt.odb`` differed from the project's in the pin-access class numbers of
@@ -84,7 +84,8 @@ closed sign-off ran beside it on 4 jobs:
      - result against run 31
    * - kit inputs, extraction of the closed database with the update's rules
      - 34 s
-     - the same 246 banned masters and scaled rules
+     - ``banned_cells.txt`` (246 masters), the scaled extraction rules, the
+       replacement table and the scaled RC values equal
    * - replacement, repair, legalization
      - 1 min 30 s
      - the same counts (7,869 cells decomposed into 16,211, 3,759 swapped, 1

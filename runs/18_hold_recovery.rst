@@ -237,9 +237,9 @@ Each cut-off contact is an M2 segment end 3 nm past the last access point,
 on a gcell boundary. The routed database has one again on the same pin
 (``u_issue.p2_check_q[0][64]$_DFF_P_/D``) after the router rebuilt that net,
 so the router makes such contacts itself, and the rule takes more nets than
-the hazard needs. Whether release 1.0's stopping pin
-(``u_regs.counter[0][164]$_SDFF_PP0_/SI``) had such a contact was not checked,
-because release 1.0's databases were not rebuilt in this session.
+the hazard needs. Release 1.0's stopping pin
+(``u_regs.counter[0][164]$_SDFF_PP0_/SI``) has such a contact in release 1.0's
+replaced database, and the rule takes its net (run 33, run record 20).
 
 The route of 25,749 open nets ended clean after 1 h 18 min 28 s on 14 threads
 (1 h 34 min 42 s in release 1.0), with no DRT-1231 and no antenna violation:
@@ -779,13 +779,13 @@ the release's figures would then be its own, not run 28's and run 31's.
 Not checked
 -----------
 
-- The rule against DRT-1231 was not shown on release 1.0's stopping pin:
-  release 1.0's closed database was rebuilt to global routing only.
-  ``tests/eco/stale_on_pin.tcl`` is written for it. On run 29's replacement
-  it reports the rule taking no net and the net of
-  ``u_issue.p2_check_q[0][64]$_DFF_P_/D`` kept, as the kit route found, and it
-  fails on a pin that does not exist (``stale_on_pin: FAIL no pin
-  u_nothing/X``). It has not been run on release 1.0's database.
+- The rule against DRT-1231 was not shown on release 1.0's stopping pin in
+  the runs of this record; it was later shown on release 1.0's rebuilt
+  database (runs 33 and 34, run record 20). ``tests/eco/stale_on_pin.tcl``
+  reports the rule taking no net and the net of
+  ``u_issue.p2_check_q[0][64]$_DFF_P_/D`` kept on run 29's replacement, as the
+  kit route found, and it fails on a pin that does not exist (``stale_on_pin:
+  FAIL no pin u_nothing/X``).
 - runs/signoff.csv holds run 28's figures for tcu and run 31's for tcu_eco,
   each from a whole sign-off run. The release run of 1.1 (run 32) rebuilt both
   databases byte for byte and is recorded in run record 19.

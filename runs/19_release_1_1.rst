@@ -259,6 +259,7 @@ Not checked
 -----------
 
 - Release 1.0's stopping pin under the stale-contact rule is not part of this
-  run; it needs release 1.0's closed database routed again (run record 18).
+  run; it is shown on release 1.0's rebuilt database in runs 33 and 34 (run
+  record 20).
 - The ECO'd database's DRC markers, antennas and LVS were judged by the
   sign-off command only; no second tool was run on them.

@@ -31,3 +31,5 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 30,run 29's replacement; kit route writing its violations after every pass,ECO route stopped after its third pass (30026 / 3822 / 2831 violations); 1165 of them between a ruled clock net and a supply rail; not signed off,,,,,2831,,18_hold_recovery.rst
 31,kit update ECO on run 28's database with the 365 ruled clock nets routed again from the start (8ff49f4),6_final and GDS; ECO route clean in 2 h 0 min; full sign-off PASS (29 checks); targets; scan shift 9 of 9; banned; frozen grid; unchanged cells; hold margins; 3325 hold buffers; clk arrival 328.4 / 239.3 / 189.3 ps,0.0112,0.0,0.0108,0,0,16004.9,18_hold_recovery.rst
 32,clean checkout of db6b617 on an empty build folder in one make signoff RELEASE=1 (release 1.1),6_final database netlist and DEF of both databases byte-equal to runs 28 and 31; SIGNOFF PASS tcu (29) and tcu_eco (30) with --release and the lock; targets; scan shift; four-state; own checks; hold margins; 4 h 8 min,0.0135 / 0.0112,0.0 / 0.0,0.0127 / 0.0108,0,0,,19_release_1_1.rst
+33,clone of v1.0 (36f2eb4) routed and replaced again; tests/eco/stale_on_pin.tcl on release 1.0's stopping pin,eco replacement with the counts of release 1.0; the stale-contact rule takes 2 nets and among them the stopping pin's (TAKEN net16022),,,,,,,20_stopping_pin.rst
+34,release 1.1's kit route (stale-contact rule and ruled nets routed again; no pin named) on run 33's replacement,ECO route clean after seven passes in 55 min; no DRT-1231; no antenna violation; not taken further,,,,,0,,20_stopping_pin.rst

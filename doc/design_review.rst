@@ -352,3 +352,74 @@ case and the run or test that covers it.
        resized or removed. ``tests/eco/check_moved.sh`` admits those and fails
        on any other cell that moved, turned, changed footprint or is gone.
      - runs 26, 31 and 32, ``tests/eco/check_moved.sh``
+
+Release 1.2 review
+------------------
+
+The plan to add the fault capture registers by a functional ECO on release 1.1's
+kit-update ECO'd database was read in ordinary operation, at resets, errors and
+mode changes, and against the budgets, before any design work. Each finding
+changed the plan. A covering run marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - RR-6
+     - One clear of valid and overflow together loses a fault. Check A is
+       captured, software reads the three registers over about a hundred
+       ``clk`` cycles, check B faults meanwhile and sets overflow, and the clear
+       zeroes both, so B leaves no trace. FAULTS can't show it either, because
+       it also counts faults after the clear.
+     - serious
+     - Valid and overflow are each cleared by their own write of 1, and
+       software writes back the value that it read, so an overflow raised after
+       the read survives.
+     - the patched bench's registers run (planned)
+   * - RR-7
+     - The locked bench reads 0x028 and 0x02C and writes all ones to them,
+       expecting ``apb_pslverr``. With the registers there, the locked checks
+       fail, and the bench has no spare run (twelve at most).
+     - serious
+     - The registers go to 0x030, 0x034 and 0x038, which the locked bench never
+       addresses, and the new checks join the patched bench's existing runs.
+     - the locked bench's twelve runs on the patched RTL (sign-off of
+       ``signoff/tcu_capture.toml``, planned)
+   * - RR-8
+     - The 1.1 netlist is flat and its logic and repair cells are numbered, not
+       named by module. A new synthesis of the patched register block would
+       number its cells afresh, so the ECO would change nearly every logic
+       cell and move unchanged ones.
+     - serious
+     - The capture is its own module, ``tcu_fault_capture``, synthesized alone
+       on nets tapped from registers of the 1.1 netlist. Its read value is zero
+       unless its address is selected and is ORed into the register block's
+       read data. The edits to existing cones are one OR gate on each read data
+       flop and one AND gate on the error flop, listed by the ECO.
+       ``tests/eco/check_moved.sh`` holds every other cell in place.
+     - run 35, ``tests/eco/check_moved.sh``
+   * - RR-9
+     - The 1.1 ECO'd database holds 365 clock nets with a non-default rule whose
+       taper at the pins the database does not keep (run 30), so a route that
+       keeps their wires meets the violations of runs 29 and 30 again.
+     - serious
+     - The capture route is the kit route's script, with the stale-contact
+       rule and the ruled nets routed again from the start. Its time is taken
+       at the first trial and the release run is planned from it.
+     - run 35
+   * - RR-10
+     - The integration notes of 1.1 give the top 21.12, 17.80, 28.39, 23.12 and
+       25.59 ps of hold at FF as spendable. New flops at a chain head repaired
+       to 8 ps would pass 1.0's 11.52 ps floor and fail a top that spent 1.1's
+       figure, by 13.6 ps in every copy.
+     - serious
+     - The new flops join the chains at least 32 flops from either end.
+       ``make signoff-capture`` fails unless every interface keeps 1.1's figure,
+       the inside keeps 6 ps in both modes and the port registers' clock
+       arrival stays within 5 ps of 1.1's.
+     - ``tests/hold_margins.py`` in ``make signoff-capture`` (planned)

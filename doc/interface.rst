@@ -564,6 +564,53 @@ follows these rules:
 - An access to an unmapped address completes with ``apb_pslverr``. A read of an
   unmapped address returns zero.
 
+Fault capture registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture-ECO'd database of release 1.2 also maps the three registers below.
+In the closed and kit-update ECO'd databases their addresses are unmapped. The
+addresses 0x028, 0x02C and 0x03C upward stay unmapped in every database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 13 12 66
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x030
+     - FAULT_TAGS
+     - read only
+     - Bits 15:0 pointer tag, bits 31:16 memory tag of the captured check.
+   * - 0x034
+     - FAULT_CHECK
+     - read/write
+     - Bits 15:0 value tag as carried on the request lane, bits 20:16 opcode
+       class, bit 21 zero, bits 23:22 lane on which the check was accepted, bits
+       29:24 ID, bit 30 overflow, bit 31 valid.
+   * - 0x038
+     - FAULT_WORD
+     - read only
+     - Bits 11:0 word index, bits 31:12 zero.
+
+Every field resets to zero with the ``clk`` domain. A capture is made for each
+check that FAULTS counts (it completes while CTRL enable is 1 and its rule gives a
+fault, in either fault mode) as follows:
+
+- With valid at 0, the oldest faulting completion of the cycle in program order
+  is captured and valid is set. Each other faulting completion of that cycle sets
+  overflow.
+- With valid at 1, a faulting completion sets overflow and the fields keep their
+  values.
+- A privileged write to 0x034 with ``apb_pstrb[3]`` set clears valid when bit 31
+  is 1 and overflow when bit 30 is 1. Bits written 0 and all other bits are
+  ignored.
+- A privileged write to 0x034 without ``apb_pstrb[3]`` completes without
+  ``apb_pslverr`` and changes nothing.
+- A write to 0x030 or 0x038, and an unprivileged write to any of the three,
+  completes with ``apb_pslverr`` and changes nothing. Reads need no privilege.
+
 Parameters
 ----------
 
@@ -835,6 +882,44 @@ Registers and resets
      - The ``clk`` domain keeps running checks, and the registers keep their
        values.
 
+Fault capture
+~~~~~~~~~~~~~
+
+These cases apply to the capture-ECO'd database of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - Faulting completions on two or three lanes in one cycle, valid at 0.
+     - The oldest in program order is captured (lane order for checks from the
+       lanes, queue order for replayed checks), valid is set and overflow is set.
+   * - A faulting completion while valid is 1.
+     - Overflow is set. The captured fields keep their values.
+   * - A faulting replayed check that waited behind a miss.
+     - It is captured when it completes, with the lane on which it was accepted.
+   * - A check completes with a fault while CTRL enable is 0.
+     - Nothing is captured, since the rule is not looked up.
+   * - A clear of valid and a faulting completion in one cycle.
+     - The clear is applied first, so the completion is captured and valid stays
+       set. Overflow is set only by a second faulting completion in that cycle.
+   * - A clear of overflow and a faulting completion in one cycle, valid at 1.
+     - The clear is applied first and the completion then sets overflow again.
+   * - A clear of valid alone, or of overflow alone.
+     - Only the bit written 1 is cleared.
+   * - A fault between software's read of FAULT_CHECK and its write-back of the
+       value read.
+     - The write-back clears valid, since bit 31 read 1. If overflow read 0, the
+       write-back leaves it alone and it stays set by the later fault. If it read
+       1, software has already seen an overflow and the write-back clears it.
+   * - A reset of the ``clk`` domain with a capture held.
+     - Every field reads zero once the reset has ended. Checks that the reset
+       drops are not captured.
+   * - A reset of the ``pclk`` domain alone with a capture held.
+     - The capture keeps every field.
+
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -856,3 +941,8 @@ First cycle after a reset
      - The APB side is idle with no request raised. The first access after the
        APB side has left reset is carried out normally. The ``clk`` domain is
        unaffected.
+
+In the capture-ECO'd database, an access to a capture register in the first cycle
+after either reset follows these rules: after ``rst_n`` it fails with the other
+registers until the clear has ended, and then reads zero in every field; after
+``presetn`` it reads the capture held before the reset.

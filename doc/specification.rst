@@ -446,6 +446,78 @@ set is unmapped. When a write and a count meet on a counter in one cycle, the
 written bytes take the written value and the other bytes the counted value.
 Unused register bits read zero.
 
+Fault capture
+-------------
+
+Release 1.2 adds three registers that hold the first faulting check, so that
+software in record mode can see which check faulted and not only how many did.
+They exist only in the capture-ECO'd database of release 1.2. The closed and
+kit-update ECO'd databases, which release 1.1 hands over, decode their addresses
+as unmapped. No port changes, so the capture-ECO'd block takes the place of the
+kit-update ECO'd one at the chip top.
+
+.. list-table:: Fault capture registers (release 1.2)
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x030
+     - FAULT_TAGS
+     - read only
+     - bits 15:0 pointer tag, bits 31:16 memory tag of the captured check
+   * - 0x034
+     - FAULT_CHECK
+     - read/write
+     - bits 15:0 value tag as accepted, bits 20:16 opcode class, bits 23:22 lane
+       on which the check was accepted, bits 29:24 ID, bit 30 overflow, bit 31
+       valid
+   * - 0x038
+     - FAULT_WORD
+     - read only
+     - bits 11:0 word index
+
+A capture is made for exactly the event that FAULTS counts: a check that
+completes while CTRL enable is 1 and whose rule gives a fault, in either fault
+mode. The value tag is the one that the check carried on its request lane, so a
+load shows whatever its lane carried. A replayed check is captured when it
+completes, with the lane on which it was first accepted. A check that a ``clk``
+reset drops never completes and is never captured.
+
+While valid is 0, the oldest faulting completion of a cycle in program order is
+captured and valid is set. Every other faulting completion, in the same cycle or
+in a later one while valid is 1, sets overflow. The fields keep their values until
+valid has been cleared and a new capture is made, so FAULT_TAGS and FAULT_WORD
+still read the last capture while valid is 0.
+
+Software clears valid and overflow each on its own, by a privileged write of 1 to
+that bit with ``apb_pstrb[3]`` set. A bit written 0 keeps its value and the other
+bits of the write are ignored. You should write back the value that you read from
+FAULT_CHECK: a fault that sets overflow between your read and your write then
+leaves overflow set, where one clear of both bits would lose it. In a cycle that
+holds both a clear and a faulting completion, the clear is applied first and the
+completions after it, so a clear of valid in the cycle of a fault captures that
+fault.
+
+A privileged write to FAULT_CHECK without ``apb_pstrb[3]`` completes without an
+error and changes nothing. A write to FAULT_TAGS or FAULT_WORD, and an
+unprivileged write to any of the three, complete with ``apb_pslverr`` and change
+nothing. Reads need no privilege. A reset of the ``clk`` domain clears every
+field, and a reset of the ``pclk`` domain alone changes none. With FAULTS and the
+capture both cleared while no check is in flight, valid is set exactly when FAULTS
+is above zero, and overflow exactly when it is above one.
+
+The capture is its own module (``tcu_fault_capture``), placed by a functional ECO
+on the kit-update ECO'd database. Its inputs are registers of that database: the
+stage 5 check, memory tag, hit and fault registers, the replay state, CTRL enable
+and the register block's handshake and APB payload registers. It recomputes from
+them which checks complete and in which order, as the resolve stage does. Its read
+value is zero unless one of its addresses is selected and is ORed into the register
+block's read data, and its error flag is ANDed into the register block's error,
+which decodes the three addresses as unmapped. The ECO is described in the
+integration notes.
+
 Resets
 ------
 

@@ -1,6 +1,7 @@
 # Hand-off views of both databases
-# make views writes the closed database's views to build/views and the ECO'd
-# one's to build/views_eco, each from its own flow's final result.
+# make views writes the closed database's views to build/views, the kit-update
+# ECO'd one's to build/views_eco and the capture-ECO'd one's to
+# build/views_capture, each from its own flow's final result.
 
 VIEWS ?= build/views
 VIEWS_SOURCE ?= $(RESULTS)/6_final
@@ -19,9 +20,9 @@ VIEWS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(NUM_CORES) \
   run RUN_SCRIPT=$(CURDIR)/flow/views/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: views views-closed views-eco view-files
+.PHONY: views views-closed views-eco views-capture view-files
 
-views: views-closed views-eco
+views: views-closed views-eco views-capture
 
 views-closed: $(STAMPS)/final.done
 	$(MAKE) --no-print-directory view-files VIEWS=build/views VIEWS_SOURCE=$(RESULTS)/6_final
@@ -29,6 +30,11 @@ views-closed: $(STAMPS)/final.done
 # The ECO'd database's views are extracted with the kit update's rules.
 views-eco: $(STAMPS)/eco_final.done
 	$(MAKE) --no-print-directory view-files VIEWS=build/views_eco VIEWS_SOURCE=$(ECO_RESULTS)/6_final \
+	  RCX_RULES=$(CURDIR)/$(KIT)/rcx_kit_update.rules
+
+# The capture-ECO'd database is placed under the kit update too.
+views-capture: $(CAPTURE)/final.done
+	$(MAKE) --no-print-directory view-files VIEWS=build/views_capture VIEWS_SOURCE=$(CAPTURE_RESULTS)/6_final \
 	  RCX_RULES=$(CURDIR)/$(KIT)/rcx_kit_update.rules
 
 view-files: $(addprefix $(VIEWS)/,$(VIEWS_FILES)) $(VIEWS)/tcu.lef.checked

@@ -14,13 +14,15 @@ foreach path [list $::env(START_ODB) $::env(END_ODB) $::env(CHANGES)] {
 }
 
 # Read the change list of the replacement and repair steps
+# A line may end with the step that made the change. A rewired cell keeps its
+# place and master, and only its pins were joined to other nets.
 set listed {}
 set handle [open $::env(CHANGES)]
 set line_number 0
 foreach line [split [read $handle] "\n"] {
   incr line_number
   if {$line eq ""} continue
-  if {![regexp {^(replaced|swapped|resized|removed) (\S+)$} $line -> kind name]} {
+  if {![regexp {^(replaced|swapped|resized|removed|rewired) (\S+)( \S+)?$} $line -> kind name]} {
     puts "check_moved: FAIL line $line_number of $::env(CHANGES) cannot be read: $line"
     exit 1
   }

@@ -1,0 +1,3 @@
+# Fault capture synthesis clock
+
+create_clock -name clk -period 1111 [get_ports clk]

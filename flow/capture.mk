@@ -149,9 +149,11 @@ $(CAPTURE)/final.done: $(CAPTURE)/final.hash
 
 capture-reference: $(CAPTURE)/reference.done
 
+# Its stamp reads the patched RTL alone, so that a change of the bench or model
+# patch leaves the physical stages as they are.
 $(CAPTURE)/reference.hash: $(CAPTURE)/source.done FORCE
-	@STAMP_EXTRA="$(SYNTH_STEPS) $(DONT_USE) $$(yosys -V)" $(STAMP) $@ $(CAPTURE)/source.hash \
-	  "Design Corners Synthesis" constraints/tcu_func.sdc
+	@STAMP_EXTRA="$(SYNTH_STEPS) $(DONT_USE) $$(yosys -V)" $(STAMP) $@ "" \
+	  "Design Corners Synthesis" constraints/tcu_func.sdc $(CAPTURE_DESIGN) $(sort $(wildcard $(CAPTURE_SOURCE)/rtl/*.sv))
 
 $(CAPTURE)/reference.done: $(CAPTURE)/reference.hash
 	$(ORFS) FLOW_VARIANT=capture_reference DESIGN_JSON=$(CURDIR)/$(CAPTURE_DESIGN) $(SYNTH_STEPS)

@@ -210,14 +210,16 @@ scan-shift: final
 	tests/scan_shift.sh
 
 # Full sign-off from the committed files
-# The three databases are built one after another, and each is signed off against
-# the same limits as soon as its flow has ended: the closed one beside the ECO that
-# takes the kit update on it, and the kit-update ECO'd one beside the ECO that adds
-# the fault capture on it. A sign-off beside a flow runs on SIGNOFF_SIDE_JOBS jobs,
-# so that the two share the cores without changing the flow's pinned thread count.
-# A sign-off runs even when another fails, so that one build gives every miss; a
-# database is judged only if its flow ended. Outside a release the command's
-# records go to runs/signoff.csv. A run that is cut resumes from the stamps.
+# The closed database is built and then signed off beside the ECO that takes the
+# kit update and the fault capture on it in one route; the capture-ECO'd database
+# is signed off once that ECO has ended. The kit-update ECO'd database without the
+# capture is release 1.1's and is not rebuilt here, since a second route would
+# not fit the release run (run record 21); make signoff-eco builds and judges it.
+# The sign-off beside the ECO runs on SIGNOFF_SIDE_JOBS jobs, so that the two
+# share the cores without changing the ECO's pinned thread count. A sign-off runs
+# even when the other fails, so that one build gives every miss; a database is
+# judged only if its flow ended. Outside a release the command's records go to
+# runs/signoff.csv. A run that is cut resumes from the stamps.
 # A release run (make signoff RELEASE=1) adds the command's release bars and
 # compares its figures with runs/signoff.csv instead of writing them, since the
 # command writes the record only in a run of its own.
@@ -228,23 +230,14 @@ signoff:
 	@mkdir -p build
 	$(MAKE) --no-print-directory capture-reference || { echo "signoff: the patched RTL was not synthesized"; exit 1; }
 	$(MAKE) --no-print-directory final || { echo "signoff: the closed flow failed"; exit 1; }
-	status=0; eco=0; capture=0; \
+	status=0; capture=1; \
 	$(MAKE) --no-print-directory signoff-closed SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) > build/signoff_closed.log 2>&1 & closed=$$!; \
-	if $(MAKE) --no-print-directory eco-final; then eco=1; else status=1; echo "signoff: the ECO flow failed"; fi; \
-	if [ $$eco -eq 1 ]; then \
-	  $(MAKE) --no-print-directory signoff-eco SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) > build/signoff_eco.log 2>&1 & kit=$$!; \
-	  if $(MAKE) --no-print-directory capture-final; then capture=1; else status=1; echo "signoff: the capture ECO failed"; fi; \
-	  wait $$kit || status=1; \
-	else echo "signoff: neither ECO'd database is judged"; fi; \
+	$(MAKE) --no-print-directory capture-final || { status=1; capture=0; echo "signoff: the ECO flow failed"; }; \
 	wait $$closed || status=1; \
-	echo "signoff: log of the closed sign-off, which ran beside the kit-update ECO"; \
+	echo "signoff: log of the closed sign-off, which ran beside the ECO"; \
 	cat build/signoff_closed.log; \
-	if [ $$eco -eq 1 ]; then \
-	  echo "signoff: log of the kit-update ECO'd sign-off, which ran beside the capture ECO"; \
-	  cat build/signoff_eco.log; \
-	fi; \
 	if [ $$capture -eq 1 ]; then $(MAKE) --no-print-directory signoff-capture || status=1; \
-	elif [ $$eco -eq 1 ]; then echo "signoff: the capture-ECO'd database is not judged"; fi; \
+	else echo "signoff: the capture-ECO'd database is not judged"; fi; \
 	exit $$status
 
 signoff-closed: final

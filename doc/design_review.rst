@@ -380,7 +380,8 @@ changed the plan. A covering run marked planned does not exist yet.
      - Valid and overflow are each cleared by their own write of 1, and
        software writes back the value that it read, so an overflow raised after
        the read survives.
-     - the patched bench's registers run (planned)
+     - the patched bench's registers run, which passes on the patched RTL (run
+       record 21)
    * - RR-7
      - The locked bench reads 0x028 and 0x02C and writes all ones to them,
        expecting ``apb_pslverr``. With the registers there, the locked checks
@@ -388,8 +389,9 @@ changed the plan. A covering run marked planned does not exist yet.
      - serious
      - The registers go to 0x030, 0x034 and 0x038, which the locked bench never
        addresses, and the new checks join the patched bench's existing runs.
-     - the locked bench's twelve runs on the patched RTL (sign-off of
-       ``signoff/tcu_capture.toml``, planned)
+     - the twelve runs of the patched bench, which keep every check of the
+       locked bench, in the sign-off of ``signoff/tcu_capture.toml`` (run record
+       21)
    * - RR-8
      - The 1.1 netlist is flat and its logic and repair cells are numbered, not
        named by module. A new synthesis of the patched register block would
@@ -402,16 +404,18 @@ changed the plan. A covering run marked planned does not exist yet.
        read data. The edits to existing cones are one OR gate on each read data
        flop and one AND gate on the error flop, listed by the ECO.
        ``tests/eco/check_moved.sh`` holds every other cell in place.
-     - run 35, ``tests/eco/check_moved.sh``
+     - runs 35 to 37 and the sign-off command's equiv on run 37 (run record
+       21); ``tests/eco/check_moved.sh`` on the routed database (planned)
    * - RR-9
      - The 1.1 ECO'd database holds 365 clock nets with a non-default rule whose
        taper at the pins the database does not keep (run 30), so a route that
        keeps their wires meets the violations of runs 29 and 30 again.
      - serious
-     - The capture route is the kit route's script, with the stale-contact
-       rule and the ruled nets routed again from the start. Its time is taken
-       at the first trial and the release run is planned from it.
-     - run 35
+     - The capture is routed by the kit route's script, with the stale-contact
+       rule and the ruled nets routed again from the start. Chained after the
+       kit route it had not ended after 2 h 47 min, so the capture is now
+       inserted in the kit-update ECO's session and one route serves both.
+     - runs 35 to 37 (run record 21); the route of both ECOs (planned)
    * - RR-10
      - The integration notes of 1.1 give the top 21.12, 17.80, 28.39, 23.12 and
        25.59 ps of hold at FF as spendable. New flops at a chain head repaired

@@ -269,6 +269,20 @@ low while the request crosses into ``clk`` and its acknowledge crosses back. An
 access therefore takes several ``pclk`` cycles. The access time measured on the
 testbench is recorded in the run records. A write needs ``apb_pprot[0]`` set.
 
+Release 1.2 registers
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds three fault capture registers in the ``clk`` domain (FAULT_TAGS
+at 0x030, FAULT_CHECK at 0x034, FAULT_WORD at 0x038), described in the Tag check
+unit interface, section Fault capture registers. They exist only in the
+capture-ECO'd database. No port, pin or pin order changes, so that database takes
+the place of the kit-update ECO'd one at the chip top. Monitor software that
+probes 0x030 to 0x038 on a 1.1 database gets ``apb_pslverr``, as for any
+unmapped address. The capture is held to release 1.1's hold figures at every
+interface (the table above) and to 1.1's mean clock arrival within 5 ps, so a
+top that spent 1.1's margins keeps them. Until release 1.2 is recorded, place
+the kit-update ECO'd database of release 1.1.
+
 Hand-off views
 --------------
 

@@ -509,7 +509,8 @@ capture both cleared while no check is in flight, valid is set exactly when FAUL
 is above zero, and overflow exactly when it is above one.
 
 The capture is its own module (``tcu_fault_capture``), placed by a functional ECO
-on the kit-update ECO'd database. Its inputs are registers of that database: the
+in the kit-update ECO's session, after its cell replacement and before its
+route. Its inputs are registers of that database: the
 stage 5 check, memory tag, hit and fault registers, the replay state, CTRL enable
 and the register block's handshake and APB payload registers. It recomputes from
 them which checks complete and in which order, as the resolve stage does. Its read

@@ -1,4 +1,12 @@
-# Fault capture ECO on the kit-update ECO'd database
+# Fault capture ECO in the kit-update ECO's session
+
+# The capture is inserted on the kit-update ECO's replaced database, before its
+# route, so that one route serves both. Chained after the kit route instead, on
+# the routed database that release 1.1 hands over, the capture route had not
+# ended after 2 h 47 min, where the release run leaves about 1 h 35 min for the
+# whole capture (run 35). The capture-ECO'd database is therefore held against
+# the closed database, and make eco-final still builds release 1.1's kit-update
+# ECO'd database without the capture.
 
 CAPTURE := build/capture
 CAPTURE_SOURCE := $(CAPTURE)/source
@@ -35,11 +43,9 @@ $(CAPTURE)/source.done: $(CAPTURE)/source.hash
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(CAPTURE_SOURCE) $(CAPTURE_DESIGN)
 	touch $@
 
-# The capture's stages run on the kit update's layer values and extraction rules,
-# at a thread count of their own, pinned so that a rerun repeats exactly. It leaves
-# room for the kit-update ECO's sign-off, which runs beside the capture in a
-# release.
-CAPTURE_CORES := 12
+# The capture's stages run on the kit update's layer values, extraction rules and
+# thread count, pinned so that a rerun repeats exactly.
+CAPTURE_CORES := $(KIT_CORES)
 CAPTURE_RESULTS := $(FLOW_WORK)/results/asap7/tcu/capture
 CAPTURE_FLOW = $(ORFS) NUM_CORES=$(CAPTURE_CORES) FLOW_VARIANT=capture TCU_ROOT=$(CURDIR) \
   KIT_BANNED=$(CURDIR)/$(KIT)/banned_cells.txt \
@@ -51,11 +57,11 @@ CAPTURE_FLOW = $(ORFS) NUM_CORES=$(CAPTURE_CORES) FLOW_VARIANT=capture TCU_ROOT=
 
 capture-taps: $(CAPTURE)/taps.done
 
-$(CAPTURE)/taps.hash: $(STAMPS)/eco_final.done FORCE
+$(CAPTURE)/taps.hash: $(STAMPS)/eco_replace.done FORCE
 	@mkdir -p $(CAPTURE)
-	@$(STAMP) $@ $(STAMPS)/eco_final.hash "" flow/capture/taps.tcl
+	@$(STAMP) $@ $(STAMPS)/eco_replace.hash "" flow/capture/taps.tcl
 
-# Tap nets of the capture's inputs on the ECO'd database
+# Tap nets of the capture's inputs on the kit-replaced database
 $(CAPTURE)/taps.done: $(CAPTURE)/taps.hash
 	mkdir -p $(CAPTURE_RESULTS)
 	$(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/capture/taps.tcl RUN_LOG_NAME_STEM=capture_taps \
@@ -91,7 +97,7 @@ $(CAPTURE)/synth.done: $(CAPTURE)/synth.hash
 	  --reference $(CAPTURE_REFERENCE)/1_2_yosys.v
 	touch $@
 
-# Insertion, placement, scan, clock and repair on the ECO'd database
+# Insertion, placement, scan, clock and repair on the kit-replaced database
 .PHONY: capture-insert
 
 capture-insert: $(CAPTURE)/insert.done
@@ -102,11 +108,11 @@ $(CAPTURE)/insert.hash: $(CAPTURE)/synth.done FORCE
 
 $(CAPTURE)/insert.done: $(CAPTURE)/insert.hash
 	$(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/capture/insert.tcl RUN_LOG_NAME_STEM=capture_insert \
-	  CAPTURE_CELLS=$(CURDIR)/$(CAPTURE)/cells.tcl CAPTURE_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  CAPTURE_CELLS=$(CURDIR)/$(CAPTURE)/cells.tcl CAPTURE_SPEF=$(ECO_RESULTS)/closed_kit.spef \
 	  CAPTURE_CHAINS_IN=$(RESULTS)/scan_chains_tree.txt CAPTURE_CHAINS_OUT=$(CAPTURE_RESULTS)/scan_chains.txt
 	touch $@
 
-# Route the changed nets, as the kit update does
+# Route the nets that the kit update and the capture changed
 .PHONY: capture-route capture-fix capture-final
 
 capture-route: $(CAPTURE)/route.done
@@ -168,7 +174,7 @@ CAPTURE_HOLD_FLOORS := --interface "request lanes=21.12" --interface "line-tag p
   --arrival clk=SS:328.4,TT:239.3,FF:189.3 --arrival pclk=SS:87.8,TT:63.4,FF:49.8
 
 # Sign-off of the capture-ECO'd database, its targets and scan chains, and the own
-# checks of the capture against the kit-update ECO'd database
+# checks of both ECOs against the closed database
 .PHONY: signoff-capture
 
 signoff-capture: $(CAPTURE)/final.done $(CAPTURE)/reference.done $(CAPTURE)/source.done
@@ -179,8 +185,9 @@ signoff-capture: $(CAPTURE)/final.done $(CAPTURE)/reference.done $(CAPTURE)/sour
 	tests/scan_shift.sh --work build/scan_shift/capture $(CAPTURE_RESULTS)/6_final.v $(CAPTURE_RESULTS)/scan_chains.txt || status=1; \
 	tests/four_state.sh --design $(CAPTURE_DESIGN) --out build/four_state_capture || status=1; \
 	tests/eco/check_banned.sh $(KIT)/banned_cells.txt $(CAPTURE_RESULTS)/6_final.odb $(CAPTURE_RESULTS)/6_final.v || status=1; \
-	tests/eco/check_frozen_grid.sh $(ECO_RESULTS)/6_final.odb $(CAPTURE_RESULTS)/6_final.odb || status=1; \
-	tests/eco/check_moved.sh $(ECO_RESULTS)/6_final.odb $(CAPTURE_RESULTS)/6_final.odb $(CAPTURE_RESULTS)/5_cap_1_changes.txt || status=1; \
+	tests/eco/check_frozen_grid.sh $(RESULTS)/6_final.odb $(CAPTURE_RESULTS)/6_final.odb || status=1; \
+	cat $(ECO_RESULTS)/5_eco_1_changes.txt $(CAPTURE_RESULTS)/5_cap_1_changes.txt > $(CAPTURE_RESULTS)/changes.txt; \
+	tests/eco/check_moved.sh $(RESULTS)/6_final.odb $(CAPTURE_RESULTS)/6_final.odb $(CAPTURE_RESULTS)/changes.txt || status=1; \
 	tests/hold_margins.py build/signoff/tcu_capture $(CAPTURE_HOLD_FLOORS) || status=1; \
 	exit $$status
 

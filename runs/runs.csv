@@ -33,3 +33,6 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 32,clean checkout of db6b617 on an empty build folder in one make signoff RELEASE=1 (release 1.1),6_final database netlist and DEF of both databases byte-equal to runs 28 and 31; SIGNOFF PASS tcu (29) and tcu_eco (30) with --release and the lock; targets; scan shift; four-state; own checks; hold margins; 4 h 8 min,0.0135 / 0.0112,0.0 / 0.0,0.0127 / 0.0108,0,0,,19_release_1_1.rst
 33,clone of v1.0 (36f2eb4) routed and replaced again; tests/eco/stale_on_pin.tcl on release 1.0's stopping pin,eco replacement with the counts of release 1.0; the stale-contact rule takes 2 nets and among them the stopping pin's (TAKEN net16022),,,,,,,20_stopping_pin.rst
 34,release 1.1's kit route (stale-contact rule and ruled nets routed again; no pin named) on run 33's replacement,ECO route clean after seven passes in 55 min; no DRT-1231; no antenna violation; not taken further,,,,,0,,20_stopping_pin.rst
+35,fault capture (743 cells) chained on release 1.1's kit-update ECO'd database; three insertions and two global-route probes,capture route stopped after 2 h 47 min in its eighth pass (197 violations; 167 in the capture's area); reset inverter missing (parser fault),,,,0,197,,21_capture_trial.rst
+36,fault capture inserted on the kit-replaced database (kit update and capture in one route),insertion (806 cells added; 22 hold buffers); global-route probe 30153 nets with no overflow and no clock rule dropped; reset inverter missing (parser fault),,,,0,,,21_capture_trial.rst
+37,as run 36 with the netlist parser fixed (744 cells) and three free sites beside each new cell,insertion (806 cells added; 21 hold buffers); logic checks structure equiv rtl crossings gatesim passed; route of both ECOs started (31921 violations after its first pass) and not recorded,,,,,,,21_capture_trial.rst

@@ -24,25 +24,22 @@ rcx = "build/eco/rcx_kit_update.rules"
 name = "FF"
 rcx = "build/eco/rcx_kit_update.rules"
 
-# The kit-update ECO'd database's outline, pins and supply-only layers
-# The clock tree gains the capture's gate, buffer and flops, and its ruled nets
-# are routed again, so it is held by the hold-margin script's clock arrival
-# instead.
+# The closed database's outline, pins and supply-only layers
+# The capture is taken in the kit-update ECO's session, so both ECOs are held
+# against the closed database. The clock tree gains the capture's gate, buffer
+# and flops, and its ruled nets are routed again, so it is held by the
+# hold-margin script's clock arrival instead.
 [frozen]
-start = "build/flow/results/asap7/tcu/eco/6_final.odb"
+start = "build/flow/results/asap7/tcu/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "the capture is taken by ECO on the kit-update ECO'd database, which the chip top places, so its ports, pins, outline and the grid above M7 stay as they are"
+reason = "the kit update and the capture are taken by ECO on the closed database, which keeps the outline, pins and the grid above M7"
 
-# What the ECO claims against the kit-update ECO'd database
-# The capture, its merge gates, its clock buffer and the repair buffers are the
-# only new cells, and the specification of the change allows 1,500.
-[[goal]]
-figure = "cells_added"
-max = 1500
-
-# The merge gates are put in front of the register block's flops, which keep
-# their names, so no cell is removed.
+# What the two ECOs claim against the closed database
+# The last cell of each decomposition keeps the banned cell's name, and the
+# capture's merge gates go in front of flops that keep theirs, so no cell of the
+# closed database is removed. The capture step itself stops at 1,500 added
+# cells, the limit of the change.
 [[goal]]
 figure = "cells_removed"
 max = 0

@@ -1,7 +1,7 @@
 # Fault capture: insertion, placement, scan, clock and repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../eco/6_final.odb ../eco/6_final.sdc
+load_design ../eco/5_eco_1_replace.odb ../base/6_final.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TCU_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -9,13 +9,15 @@ source $::env(TCU_ROOT)/flow/eco/kit_common.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Time the ECO'd design with its own extraction
-# Unchanged nets keep their routed parasitics. A net that the insertion adds has
+# Time the kit-replaced design with the update's extraction of the closed one
+# The capture is inserted in the kit-update ECO's session, after its replacement
+# and before its route, so that one route serves both. Nets that neither step
+# changes keep their routed parasitics. A net that either adds or changes has
 # only its pins' load, which the repair margins cover.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(CAPTURE_SPEF)
 }
-puts "capture_insert: ECO'd design before the change"
+puts "capture_insert: kit-replaced design before the capture"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -42,7 +44,7 @@ set prefix u_regs.u_fault_capture.
 proc capture_find {block name} {
   set inst [$block findInst [capture_escape $name]]
   if {$inst eq "NULL"} {
-    utl::error FLW 210 "capture_insert: no cell $name in the ECO'd database"
+    utl::error FLW 210 "capture_insert: no cell $name in the kit-replaced database"
   }
   return $inst
 }
@@ -310,12 +312,13 @@ dict set new_cells [$buffer getName] 1
 puts "capture_insert: [llength $gated_sinks] field flops under clkbuf_capture"
 
 # Legalize the new cells around the locked closed ones
-# Each new cell keeps two free sites on either side. Packed without them, the
+# Each new cell keeps three free sites on either side. Packed without them, the
 # capture's gcells came one track short on M2 to M7, and global routing could not
-# take the overflow out (run 35).
+# take the overflow out. With two, the route still left four fifths of its
+# violations in the capture's area after seven passes (run 35).
 proc capture_legalize {block cells} {
   set instances [get_cells [dict keys $cells]]
-  set_placement_padding -instances $instances -left 2 -right 2
+  set_placement_padding -instances $instances -left 3 -right 3
   kit_legalize $block $cells
   set_placement_padding -instances $instances -left 0 -right 0
 }
@@ -512,7 +515,7 @@ repair_timing -hold -hold_margin $::env(KIT_HOLD_MARGIN) -verbose
 global_connect
 puts "capture_insert: [expr {[llength [get_cells -quiet hold*]] - $hold_before}] hold buffers added by repair"
 
-# List the ECO'd cells that repair resized to another footprint or removed
+# List the cells that repair resized to another footprint or removed
 foreach {name footprint} $inserted_snapshot {
   if {![dict exists $snapshot $name]} continue
   set inst [$block findInst $name]
@@ -539,7 +542,10 @@ foreach inst [$block getInsts] {
     incr new_count
   }
 }
-puts "capture_insert: $new_count cells added, [llength $changes] ECO'd cells listed as changed"
+puts "capture_insert: $new_count cells added, [llength $changes] cells of the replaced design listed as changed"
+if {$new_count > 1500} {
+  utl::error FLW 217 "capture_insert: $new_count cells added, over the 1,500 that the change may add"
+}
 set handle [open $::env(RESULTS_DIR)/5_cap_1_changes.txt w]
 puts $handle [join $changes "\n"]
 close $handle

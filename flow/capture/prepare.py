@@ -87,11 +87,14 @@ def read_netlist(path):
             ports[name.strip()] = (direction, width)
     assigns = re.findall(r"assign\s+(\S+)\s*=\s*(\S+)\s*;", body)
     cells = []
-    for master, name, pins in re.findall(r"\n\s*([A-Za-z0-9_]+)\s+(\\\S+|\S+)\s*\((.*?)\);", body, re.S):
-        if master in ("input", "output", "wire", "assign", "module"):
-            continue
+    # An instance names its master and itself on one line and connects by name.
+    pattern = r"\n[ \t]*([A-Za-z0-9_]+)[ \t]+(\\\S+|[^\s(;]+)[ \t]*\(\s*(\..*?)\);"
+    for master, name, pins in re.findall(pattern, body, re.S):
         connections = re.findall(r"\.(\w+)\(([^()]*)\)", pins)
         cells.append((master, name.lstrip("\\"), [(pin, net.strip()) for pin, net in connections]))
+    expected = len(re.findall(r"^\s*[A-Za-z0-9]+_ASAP7_75t_[A-Z]+\s", body, re.M))
+    if len(cells) != expected:
+        fail(f"{path}: read {len(cells)} cells of the {expected} that the netlist instantiates")
     return ports, assigns, cells
 
 

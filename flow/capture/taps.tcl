@@ -1,7 +1,7 @@
 # Fault capture: tap nets of the capture's inputs
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../eco/6_final.odb ../eco/6_final.sdc
+load_design ../eco/5_eco_1_replace.odb ../base/6_final.sdc
 set block [ord::get_db_block]
 
 # Map each input bit to the register that drives it in the closed netlist

@@ -246,6 +246,9 @@ In a clean clone with an empty HOME, ``.ci/run`` passed at these commits:
    * - commit
      - time
      - beside it
+   * - e93a32b
+     - 648 s
+     - the detailed route of run 37 on 14 threads
    * - 745d709
      - 528 s
      - no other run on the machine

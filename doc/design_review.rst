@@ -415,7 +415,8 @@ changed the plan. A covering run marked planned does not exist yet.
        rule and the ruled nets routed again from the start. Chained after the
        kit route it had not ended after 2 h 47 min, so the capture is now
        inserted in the kit-update ECO's session and one route serves both.
-     - runs 35 to 37 (run record 21); the route of both ECOs (planned)
+     - runs 35 to 38 (run records 21 and 22); a route of both ECOs that ends
+       clean (planned)
    * - RR-10
      - The integration notes of 1.1 give the top 21.12, 17.80, 28.39, 23.12 and
        25.59 ps of hold at FF as spendable. New flops at a chain head repaired

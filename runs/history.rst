@@ -425,7 +425,8 @@ These weaknesses remained at release 1.1:
   which armed entry of one bank drains first, and the ports see the same tags in
   either order. (This reasoning is wrong: the same mutant, survivor 19 of the
   patched RTL's draw, loses two stores' tags when both entries drain in one
-  cycle, in a state that no test reaches; run record 21.) Survivor 103 reloads the APB payload in every ``pclk`` cycle,
+  cycle, in a state that no test of the locked bench reaches. The patched
+bench of release 1.2 reaches it and catches the mutant.) Survivor 103 reloads the APB payload in every ``pclk`` cycle,
   which the core side cannot see because it samples the payload within a few
   ``clk`` cycles of the request, long before the next ``pclk`` edge. These are
   reasoned, not proved.

@@ -166,14 +166,46 @@ and the squares where the violations sit reach 79%. Without the capture's
 own cells they would hold 66.4% and 64.7%. The replay queue's ruled trunks cross that area, and
 with double spacing they find too few tracks.
 
-Next
-----
+Spread under a density cap
+--------------------------
 
-The placement of the new cells should be spread so that no 10 um square goes
-above the kit replacement's density by more than a few points, taking free
-sites further from the sources where it must, and the result judged at global
-route and by the density of each square before the next detailed route. The
-release run waits for a route of both ECOs that ends clean.
+The insertion now puts each new cell in the nearest 10 um square whose cell
+area, over its row area, stays within a cap, nearest the centre first, before
+legalizing (``flow/capture/insert.tcl``). The cell area of each square was read
+again after the insertion, with the same measure as the table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - square (lower left, um)
+     - run 38
+     - cap 70%
+     - cap 65%
+   * - (60, 40)
+     - 79.3%
+     - 74.4%
+     - 68.1%
+   * - (60, 50)
+     - 78.6%
+     - 74.6%
+     - 67.1%
+   * - (60, 60)
+     - 74.5%
+     - 71.9%
+     - 70.8%
+   * - (50, 50)
+     - 74.4%
+     - 72.6%
+     - 64.3%
+
+At 70% the legalizer's spill and the squares' part-filled rows left the squares
+above the cap, so the cap is 65%. With it, 727 of the 777 capture cells moved,
+into 35 squares, 20 hold buffers were added (run 38: 21) and 805 cells in all
+(806), and repair left setup at +20.4 ps and hold at +8.2 ps with the
+insertion's parasitics. The wires come off 5,534 nets around the capture
+(run 38: 3,367), so the route has more to do. The change has been judged at
+insertion only. No global or detailed route has been run on it, and the release
+run waits for a route of both ECOs that ends clean.
 
 Not run: the capture's fix, fill, GDS and sign-off, ``make views-capture`` and
 the picture. The capture-ECO'd database has no figures yet.

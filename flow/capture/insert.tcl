@@ -216,13 +216,113 @@ for {set round 0} {$round < 40} {incr round} {
   }
   set position $next
 }
+puts [format "capture_insert: cells spread from (%.1f, %.1f) um" [expr {$start_x / 1000}] [expr {$start_y / 1000}]]
+
+# Spread the cells under a density cap
+# Put on the free sites nearest their averaged places, the cells filled the squares
+# beside their sources to 79% of the cell area, where the replay queue's ruled
+# clock trunks then found too few tracks and the route did not end (run 38).
+# Each cell instead goes to the nearest 10 um square whose cell area stays within
+# the cap, nearest first from the centre, and the legalizer finds its site there.
+# The cap counts the row area and every placed cell, and the legalizer's spill
+# adds a few points, so 65% holds the squares near the kit replacement's own.
+set square [expr {10 * [$block getDbUnitsPerMicron]}]
+set density_cap 0.65
+proc capture_overlap {box x0 y0 size} {
+  set width [expr {min([$box xMax], $x0 + $size) - max([$box xMin], $x0)}]
+  set height [expr {min([$box yMax], $y0 + $size) - max([$box yMin], $y0)}]
+  expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}
+}
+proc capture_squares {box size} {
+  set squares {}
+  for {set i [expr {[$box xMin] / $size}]} {$i <= ([$box xMax] - 1) / $size} {incr i} {
+    for {set j [expr {[$box yMin] / $size}]} {$j <= ([$box yMax] - 1) / $size} {incr j} {
+      lappend squares $i $j
+    }
+  }
+  return $squares
+}
+
+# Measure each square's row area and placed cell area
+set row_area {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach {i j} [capture_squares $box $square] {
+    set area [capture_overlap $box [expr {$i * $square}] [expr {$j * $square}] $square]
+    if {[dict exists $row_area "$i $j"]} {
+      set area [expr {$area + [dict get $row_area "$i $j"]}]
+    }
+    dict set row_area "$i $j" $area
+  }
+}
+set used_area {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells [$inst getName]] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach {i j} [capture_squares $box $square] {
+    set area [capture_overlap $box [expr {$i * $square}] [expr {$j * $square}] $square]
+    if {[dict exists $used_area "$i $j"]} {
+      set area [expr {$area + [dict get $used_area "$i $j"]}]
+    }
+    dict set used_area "$i $j" $area
+  }
+}
+set room {}
+foreach key [dict keys $row_area] {
+  set used [expr {[dict exists $used_area $key] ? [dict get $used_area $key] : 0.0}]
+  dict set room $key [expr {$density_cap * [dict get $row_area $key] - $used}]
+}
+
+# Place the cells nearest the centre first
+set order {}
 foreach inst $added {
   lassign [dict get $position [$inst getName]] x y
+  lappend order [list [expr {hypot($x - $start_x, $y - $start_y)}] [$inst getName] $inst]
+}
+set moved 0
+set filled {}
+foreach entry [lsort -real -index 0 [lsort -index 1 $order]] {
+  set inst [lindex $entry 2]
   set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  lassign [dict get $position [$inst getName]] x y
+  set best ""
+  set best_distance 0
+  set ring_limit 12
+  for {set ring 0} {$ring <= $ring_limit} {incr ring} {
+    for {set i [expr {int($x / $square) - $ring}]} {$i <= int($x / $square) + $ring} {incr i} {
+      for {set j [expr {int($y / $square) - $ring}]} {$j <= int($y / $square) + $ring} {incr j} {
+        if {![dict exists $room "$i $j"] || [dict get $room "$i $j"] < $area} continue
+        set near_x [expr {min(max($x, $i * $square + $square / 10), ($i + 1) * $square - $square / 10)}]
+        set near_y [expr {min(max($y, $j * $square + $square / 10), ($j + 1) * $square - $square / 10)}]
+        set distance [expr {hypot($near_x - $x, $near_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $i $j $near_x $near_y]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne "" && $best_distance <= $ring * $square} break
+  }
+  if {$best eq ""} {
+    utl::error FLW 226 "capture_insert: no square within the density cap for [$inst getName]"
+  }
+  lassign $best i j x y
+  dict set room "$i $j" [expr {[dict get $room "$i $j"] - $area}]
+  dict set filled "$i $j" 1
+  if {$best_distance > 0} {
+    incr moved
+  }
   $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
 }
-puts [format "capture_insert: cells spread from (%.1f, %.1f) um" [expr {$start_x / 1000}] [expr {$start_y / 1000}]]
+set densest 0.0
+foreach key [dict keys $filled] {
+  set density [expr {$density_cap - [dict get $room $key] / [dict get $row_area $key]}]
+  set densest [expr {max($densest, $density)}]
+}
+puts [format "capture_insert: %d of %d cells moved to squares within %.0f%% cell area" $moved [llength $added] [expr {100 * $density_cap}]]
+puts [format "capture_insert: %d squares take cells, the densest at %.1f%% cell area" [dict size $filled] [expr {100 * $densest}]]
 
 # Clock the capture from the nearest leaf of the core clock tree
 # A leaf is a buffered net of the core clock's tree that reaches flops. The

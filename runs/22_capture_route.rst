@@ -204,8 +204,11 @@ into 35 squares, 20 hold buffers were added (run 38: 21) and 805 cells in all
 (806), and repair left setup at +20.4 ps and hold at +8.2 ps with the
 insertion's parasitics. The wires come off 5,534 nets around the capture
 (run 38: 3,367), so the route has more to do. The change has been judged at
-insertion only. No global or detailed route has been run on it, and the release
-run waits for a route of both ECOs that ends clean.
+insertion and by one global-route probe, the kit route's script stopped ahead
+of its detailed route. The probe had 32,513 nets to route (run 38: 30,370) and
+cleared its overflow in four extra rounds, as run 38 did, for 353,650 um of
+wire (331,763 um). No detailed route has been run on it, and the release run
+waits for a route of both ECOs that ends clean.
 
 Not run: the capture's fix, fill, GDS and sign-off, ``make views-capture`` and
 the picture. The capture-ECO'd database has no figures yet.

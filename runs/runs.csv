@@ -38,4 +38,4 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 37,as run 36 with the netlist parser fixed (744 cells) and three free sites beside each new cell,insertion (806 cells added; 21 hold buffers); logic checks structure equiv rtl crossings gatesim passed; route of both ECOs started (31921 violations after its first pass) and not recorded,,,,,,,21_capture_trial.rst
 38,make signoff at c01e409 on an empty build folder (closed flow and sign-off; kit update and fault capture in one route),closed database signed off (SIGNOFF PASS 28; same route counts as run 32); route of both ECOs stopped in its eighth pass after 2 h 46 min at 98 violations (80 south of the capture in squares at up to 79% cell area),,,,0,98,,22_capture_route.rst
 39,insertion of run 38 with each new cell put in the nearest 10 um square under a 70% cell-area cap,insertion (809 cells added; 24 hold buffers); densest squares still 74.4% and 74.6% after legalization; not routed,,,,,,,22_capture_route.rst
-40,as run 39 with a 65% cap,insertion (805 cells added; 20 hold buffers; setup +20.4 ps and hold +8.2 ps after repair); squares south of the capture at 64.3% to 70.8%; not routed,,,,,,,22_capture_route.rst
+40,as run 39 with a 65% cap,insertion (805 cells added; 20 hold buffers; setup +20.4 ps and hold +8.2 ps after repair); squares south of the capture at 64.3% to 70.8%; global-route probe 32513 nets with no overflow after four extra rounds; not detail-routed,,,,,,,22_capture_route.rst

@@ -104,7 +104,7 @@ capture-insert: $(CAPTURE)/insert.done
 
 $(CAPTURE)/insert.hash: $(CAPTURE)/synth.done FORCE
 	@STAMP_EXTRA="$(CAPTURE_CORES) $(KIT_SETUP_MARGIN) $(KIT_HOLD_MARGIN)" $(STAMP) $@ $(CAPTURE)/synth.hash "Global" \
-	  $(CAPTURE)/cells.tcl flow/capture/insert.tcl flow/eco/kit_common.tcl flow/tcu_flow.sdc constraints/tcu_func.sdc
+	  $(CAPTURE)/cells.tcl flow/capture/insert.tcl flow/capture/ruled_halo.tcl flow/eco/kit_common.tcl flow/tcu_flow.sdc constraints/tcu_func.sdc
 
 $(CAPTURE)/insert.done: $(CAPTURE)/insert.hash
 	$(CAPTURE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/capture/insert.tcl RUN_LOG_NAME_STEM=capture_insert \
@@ -189,6 +189,7 @@ signoff-capture: $(CAPTURE)/final.done $(CAPTURE)/reference.done $(CAPTURE)/sour
 	cat $(ECO_RESULTS)/5_eco_1_changes.txt $(CAPTURE_RESULTS)/5_cap_1_changes.txt > $(CAPTURE_RESULTS)/changes.txt; \
 	tests/eco/check_moved.sh $(RESULTS)/6_final.odb $(CAPTURE_RESULTS)/6_final.odb $(CAPTURE_RESULTS)/changes.txt || status=1; \
 	tests/hold_margins.py build/signoff/tcu_capture $(CAPTURE_HOLD_FLOORS) || status=1; \
+	RULED_HALO_ODB=$(CAPTURE_RESULTS)/6_final.odb openroad -no_splash -exit -threads 1 tests/capture/ruled_halo.tcl || status=1; \
 	exit $$status
 
 # Layout picture of the capture-ECO'd design

@@ -39,3 +39,5 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 38,make signoff at c01e409 on an empty build folder (closed flow and sign-off; kit update and fault capture in one route),closed database signed off (SIGNOFF PASS 28; same route counts as run 32); route of both ECOs stopped in its eighth pass after 2 h 46 min at 98 violations (80 south of the capture in squares at up to 79% cell area),,,,0,98,,22_capture_route.rst
 39,insertion of run 38 with each new cell put in the nearest 10 um square under a 70% cell-area cap,insertion (809 cells added; 24 hold buffers); densest squares still 74.4% and 74.6% after legalization; not routed,,,,,,,22_capture_route.rst
 40,as run 39 with a 65% cap,insertion (805 cells added; 20 hold buffers; setup +20.4 ps and hold +8.2 ps after repair); squares south of the capture at 64.3% to 70.8%; global-route probe 32513 nets with no overflow after four extra rounds; not detail-routed,,,,,,,22_capture_route.rst
+41,make capture-final at 0bead3f on run 38's build (insertion as run 40: 805 cells added; 20 hold buffers; wires taken off 5534 area nets),route of both ECOs: 32513 nets; 30942 violations after the first pass; 2 after the fourteenth at about 4 h 45 min; 3 after the seventeenth; stopped at 10:58 UTC in the eighteenth pass after 5 h 3 min; last violations on ruled replay queue clock nets against supply and one net to recheck,,,,0,3,,23_ruled_clusters.rst
+42,insertion with a 1 um halo around every cell on a ruled clock net and the area's wires kept (scratch variant; 4 threads),insertion (806 cells added; 21 hold buffers; setup +20.4 ps and hold +8.5 ps after repair; 0 new cells within the halo of 1142 ruled cells); global-route probe 27129 nets with no overflow after ten extra rounds and 294505 um of wire; not detail-routed,,,,0,,,23_ruled_clusters.rst

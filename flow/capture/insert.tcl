@@ -416,11 +416,47 @@ puts "capture_insert: [llength $gated_sinks] field flops under clkbuf_capture"
 # capture's gcells came one track short on M2 to M7, and global routing could not
 # take the overflow out. With two, the route still left four fifths of its
 # violations in the capture's area after seven passes (run 35).
+#
+# Nor does a new cell stand within 1 um of a cell on a ruled clock net. The
+# replay queue's clock buffers stand in clusters of nine or ten within a few
+# microns, each on a net with the double-spaced rule. With capture cells among
+# them, the route of both ECOs still had 88 violations after eight passes, all in
+# three such clusters, and 2 after fourteen, about 4 h 45 min in (run 41). Each ruled
+# cell is covered by a placement blockage 1 um wider on each side while the
+# legalizer runs, and the blockages are removed after it.
+source $::env(TCU_ROOT)/flow/capture/ruled_halo.tcl
 proc capture_legalize {block cells} {
   set instances [get_cells [dict keys $cells]]
+  set boxes [capture_ruled_boxes $block $cells]
+  set blockages {}
+  foreach halo $boxes {
+    lappend blockages [odb::dbBlockage_create $block {*}$halo]
+  }
   set_placement_padding -instances $instances -left 3 -right 3
-  kit_legalize $block $cells
+  set status {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]]} continue
+    set current [$inst getPlacementStatus]
+    if {$current in {PLACED SUGGESTED}} {
+      dict set status [$inst getName] $current
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "capture_insert: legalizing [dict size $cells] cells, [dict size $status] locked, [llength $boxes] ruled cells kept clear"
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach {name current} $status {
+    [$block findInst $name] setPlacementStatus $current
+  }
   set_placement_padding -instances $instances -left 0 -right 0
+  check_placement -verbose
+  set inside [capture_in_boxes $block $cells $boxes]
+  puts "capture_insert: $inside legalized cells within 1 um of a ruled clock cell"
+  if {$inside > 0} {
+    utl::error FLW 227 "capture_insert: $inside cells legalized within 1 um of a ruled clock cell"
+  }
 }
 capture_legalize $block $new_cells
 
@@ -654,43 +690,15 @@ close $handle
 set rerouted [kit_unroute $block $changed $net_snapshot]
 puts "capture_insert: [dict size $changed] cells new or changed, wires taken off $rerouted nets"
 
-# Take the wires off every net that meets the capture's area
-# The capture lies among the replay queue's ruled clock nets. With the wires
-# around it kept, global routing came one track short in 9 gcells of M2 to M7 and
-# began to drop the clock nets' rule to make room (run 35). The nets of the area
-# are routed again from the start, which leaves room for the new ones. The area
-# is the box of the capture's cells, less the 5% furthest out on each side,
-# widened by 2 um.
-set xs {}
-set ys {}
-foreach inst [$block getInsts] {
-  if {[string match $prefix* [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-}
-set xs [lsort -integer $xs]
-set ys [lsort -integer $ys]
-set tail [expr {[llength $xs] / 20}]
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-set area_x0 [expr {[lindex $xs $tail] - $margin}]
-set area_x1 [expr {[lindex $xs end-$tail] + $margin}]
-set area_y0 [expr {[lindex $ys $tail] - $margin}]
-set area_y1 [expr {[lindex $ys end-$tail] + $margin}]
-set area_nets 0
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  if {$x < $area_x0 || $x > $area_x1 || $y < $area_y0 || $y > $area_y1} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr area_nets
-  }
-}
-puts [format "capture_insert: wires taken off %d more nets in (%.1f %.1f) to (%.1f %.1f) um" $area_nets \
-  [expr {$area_x0 / 1000.0}] [expr {$area_y0 / 1000.0}] [expr {$area_x1 / 1000.0}] [expr {$area_y1 / 1000.0}]]
+# Keep the wires of the nets around the capture
+# Run 35 took the wires off every net that met the capture's area, after global
+# routing with them kept came one track short in 9 gcells where the cells stood
+# packed. With the cells spread under the density cap and kept clear of the ruled
+# clock cells, the area's wires are kept, so the route rebuilds only the nets that
+# the two ECOs changed, as the kit route alone does. Run 41 took the wires off
+# the area's 5,534 nets, so the clock clusters there were wired again together
+# with every net around them, and the route left its last violations there. A
+# global-route probe with the wires kept found no overflow (run 42).
 
 # Check that nothing banned was added
 foreach inst [$block getInsts] {

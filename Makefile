@@ -210,15 +210,13 @@ scan-shift: final
 	tests/scan_shift.sh
 
 # Full sign-off from the committed files
-# The closed database is built and then signed off beside the ECO that takes the
-# kit update and the fault capture on it in one route; the capture-ECO'd database
-# is signed off once that ECO has ended. The kit-update ECO'd database without the
-# capture is release 1.1's and is not rebuilt here, since a second route would
-# not fit the release run (run record 21); make signoff-eco builds and judges it.
-# The sign-off beside the ECO runs on SIGNOFF_SIDE_JOBS jobs, so that the two
-# share the cores without changing the ECO's pinned thread count. A sign-off runs
-# even when the other fails, so that one build gives every miss; a database is
-# judged only if its flow ended. Outside a release the command's records go to
+# Both databases are built, and each is signed off against the same limits: the
+# closed one as soon as its flow has ended, beside the ECO that takes the kit
+# update on it, and the ECO'd one after the ECO. The closed sign-off runs on
+# SIGNOFF_SIDE_JOBS jobs there, so that it and the ECO's 14 threads share the
+# cores without changing the ECO's thread count. A sign-off runs even when the
+# other fails, so that one build gives every miss; the ECO'd database is judged
+# only if its flow ended. Outside a release the command's records go to
 # runs/signoff.csv. A run that is cut resumes from the stamps.
 # A release run (make signoff RELEASE=1) adds the command's release bars and
 # compares its figures with runs/signoff.csv instead of writing them, since the
@@ -228,16 +226,15 @@ SIGNOFF_SIDE_JOBS ?= 4
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release,--record)
 signoff:
 	@mkdir -p build
-	$(MAKE) --no-print-directory capture-reference || { echo "signoff: the patched RTL was not synthesized"; exit 1; }
 	$(MAKE) --no-print-directory final || { echo "signoff: the closed flow failed"; exit 1; }
-	status=0; capture=1; \
+	status=0; eco=1; \
 	$(MAKE) --no-print-directory signoff-closed SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS) > build/signoff_closed.log 2>&1 & closed=$$!; \
-	$(MAKE) --no-print-directory capture-final || { status=1; capture=0; echo "signoff: the ECO flow failed"; }; \
+	$(MAKE) --no-print-directory eco-final || { status=1; eco=0; echo "signoff: the ECO flow failed"; }; \
 	wait $$closed || status=1; \
 	echo "signoff: log of the closed sign-off, which ran beside the ECO"; \
 	cat build/signoff_closed.log; \
-	if [ $$capture -eq 1 ]; then $(MAKE) --no-print-directory signoff-capture || status=1; \
-	else echo "signoff: the capture-ECO'd database is not judged"; fi; \
+	if [ $$eco -eq 1 ]; then $(MAKE) --no-print-directory signoff-eco || status=1; \
+	else echo "signoff: the ECO'd database is not judged"; fi; \
 	exit $$status
 
 signoff-closed: final

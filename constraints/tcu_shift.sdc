@@ -52,7 +52,8 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # scan_en is timed as data in this mode, from its port to the scan flops' SE pins and
 # the clock gates' test enables, so that the change between shift and capture is
 # checked. Its budget is against clk, and the tester pulses both shift clocks on one
-# edge, so the APB domain's scan flops take it against that edge too.
+# edge, so the APB domain's scan flops take it against that edge too. The capture
+# pulses of clk and pclk come in separate tester cycles.
 set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
@@ -72,13 +73,14 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # its payload is held while the level is up. Bound these paths to one core period so
 # that the payload settles before the synchronized level can use it.
 set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
-# The APB and core clocks are asynchronous, so a hold check between them has no meaning.
+# Capture pulses clk and pclk in separate tester cycles, and every chain stays in one
+# domain, so no register takes data launched by the other clock's edge on that edge.
 set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]
 # The acknowledge level and the core-ready status enter the APB domain through tcu_sync
 # synchronizers, and the read data is held while the acknowledge is up. Bound these
 # paths to one core period, for the same reason.
 set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
-# The core and APB clocks are asynchronous, so a hold check between them has no meaning.
+# No hold check in this direction either, for the same reason.
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]
 
 # The crossing exceptions start at registers, so that they leave scan_en, which

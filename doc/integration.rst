@@ -114,8 +114,13 @@ it runs to the far side of the tile.
 
 In scan shift, ``scan_en`` is timed as data with its 4 ns budget against
 ``clk``, into the scan flops and clock gates of both domains. Pulse ``clk`` and
-``pclk`` from one tester edge, so that the APB domain's scan flops see
-``scan_en`` against that edge too. The functional mode holds ``scan_en`` low.
+``pclk`` from one tester edge in shift, so that the APB domain's scan flops see
+``scan_en`` against that edge too. Give the capture pulses of ``clk`` and ``pclk``
+separate tester cycles. The shift mode's constraints check no hold between the
+two domains, because ``pclk`` reaches its registers about 240 ps (SS) and 140 ps
+(FF) before ``clk`` reaches its own, so a capture on one edge could take data
+from the other domain's capture on a good part. The functional mode holds
+``scan_en`` low.
 
 Hold margin at the boundary
 ---------------------------

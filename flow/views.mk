@@ -22,7 +22,7 @@ VIEWS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: views views-closed views-eco views-capture view-files
 
-views: views-closed views-eco views-capture
+views: views-closed views-eco
 
 views-closed: $(STAMPS)/final.done
 	$(MAKE) --no-print-directory view-files VIEWS=build/views VIEWS_SOURCE=$(RESULTS)/6_final

@@ -137,6 +137,7 @@ module tcu #(
   logic                 clear_busy;
   logic                 flush_busy;
   logic                 flush_request;
+  logic                 flush_write;
   logic [3:0]           rule_claim;
   logic [3:0]           line_claim;
   logic                 urgent_valid;
@@ -402,6 +403,7 @@ module tcu #(
     .clear_busy      (clear_busy),
     .flush_busy      (flush_busy),
     .flush_request   (flush_request),
+    .flush_write     (flush_write),
     .fill_valid      (rule_fill_valid),
     .fill_data       (rule_fill_data),
     .fill_count      (rule_fill_count),
@@ -571,6 +573,7 @@ module tcu #(
     .enable           (enable),
     .fault_mode       (fault_mode),
     .flush_request    (flush_request),
+    .flush_write      (flush_write),
     .clear_busy       (clear_busy),
     .flush_busy       (flush_busy),
     .miss_outstanding (miss_outstanding),

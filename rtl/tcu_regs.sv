@@ -22,6 +22,7 @@ module tcu_regs #(
   output logic        enable,
   output logic        fault_mode,
   output logic        flush_request,
+  output logic        flush_write,
   input  logic        clear_busy,
   input  logic        flush_busy,
   input  logic        miss_outstanding,
@@ -64,7 +65,6 @@ module tcu_regs #(
   logic [31:0] read_value;
   logic [31:0] byte_mask;
   logic        flush_busy_before;
-  logic        flush_write;
   logic [31:0] counter [COUNTERS];
   logic [31:0] increment [COUNTERS];
   logic [31:0] counter_next [COUNTERS];
@@ -144,21 +144,19 @@ module tcu_regs #(
   end
 
   // Hold the response while acknowledge is high
+  // The response has no reset. A core reset can arrive while the acknowledge of a
+  // served access still crosses to pclk, and that access must complete with the
+  // response that was served.
   tcu_clock_gate u_response_gate (
     .clk(clk),
-    .enable(serve | reset),
+    .enable(serve),
     .test_enable(scan_en),
     .gated_clk(response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (reset) begin
-      read_data <= '0;
-      error <= 1'b0;
-    end else begin
-      read_data <= read_value;
-      error <= access_error;
-    end
+    read_data <= read_value;
+    error <= access_error;
   end
 
   // Control register

@@ -18,6 +18,7 @@ module tcu_rule_cache
   output logic         clear_busy,
   output logic         flush_busy,
   input  logic         flush_request,
+  input  logic         flush_write,
   input  logic         fill_valid,
   input  logic [71:0]  fill_data,
   input  logic [1:0]   fill_count,
@@ -36,6 +37,8 @@ module tcu_rule_cache
   state_t       state;
   logic [2:0]   step;
   logic [1:0]   pending_fills;
+  logic [1:0]   request_fills;
+  logic [1:0]   request_fills_next;
   logic         clearing;
   logic [7:0]   clear_row;
   logic [3:0]   claim_delayed;
@@ -238,6 +241,26 @@ module tcu_rule_cache
   assign fill_bank = rule_bank(fill_key);
   assign fill_reserved = fill_command[1];
 
+  // Count the fills held when the last flush request was made, less those taken since.
+  // Requests that wait for a running flush are carried out as one clear, which
+  // installs before it exactly the fills received before the last of them.
+  always_comb begin
+    request_fills_next = request_fills;
+    if (flush_write) begin
+      request_fills_next = fill_count - 2'(fill_taken);
+    end else if (fill_taken & (request_fills != 2'd0)) begin
+      request_fills_next = request_fills - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_fills <= '0;
+    end else begin
+      request_fills <= request_fills_next;
+    end
+  end
+
   assign idle = state == IDLE;
   assign accept_flush = idle & flush_request & ~flush_busy;
   assign start_clear = idle & flush_busy & (pending_fills == 2'd0);
@@ -367,7 +390,7 @@ module tcu_rule_cache
         IDLE: begin
           if (accept_flush) begin
             flush_busy <= 1'b1;
-            pending_fills <= fill_count;
+            pending_fills <= request_fills_next;
           end
           if (start_clear) begin
             state <= DRAIN;

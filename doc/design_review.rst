@@ -41,10 +41,16 @@ Findings
      - serious
      - An entry holds a whole row with a 4-bit slot mask. It starts from the
        store's own tag read and merges stores in program order, and a drain is
-       one row write. The entry stays visible until the checks that read the
-       bank before the drain have passed stage 5, and a merge after the drain
-       arms it again. (Section Pending-store buffer.)
-     - test=forwarding, test=workload
+       one row write, so no read-modify-write is needed. The entry stays
+       visible until the checks that read the bank before the drain have passed
+       stage 5, and a merge after the drain arms it again. (Section
+       Pending-store buffer.) This does not meet the case with the free bank at
+       random and each store to a new row, where throughput stays below three
+       checks a cycle, because three reads and a row write a cycle need every
+       bank in every cycle. A store's row write therefore counts as a use of
+       its bank. (Section Sizes and margins.)
+     - test=forwarding, test=workload with the free bank following the stores.
+       No test or run covers the free bank at random.
    * - DR-3
      - Store S to line L is accepted in cycle 0 and waits in the replay queue
        behind a miss, or is still in stage 2. An evict of L accepted in cycle 2

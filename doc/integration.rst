@@ -48,14 +48,16 @@ Either reset can be asserted alone. Asserting ``rst_n`` drops all checks in the
 block without a result, clears the policy link credits and the rules, and resets
 CTRL and the counters. After it, note the following:
 
-- No port accepts a transfer until the 256-cycle clear of the rule cache has
-  ended. Wait for ``reqN_ready``, ``line_fill_ready`` and ``line_evict_ready``.
+- No port except ``pol_miss_credit`` accepts a transfer until the 256-cycle
+  clear of the rule cache has ended. Wait for ``reqN_ready``,
+  ``line_fill_ready`` and ``line_evict_ready``.
 - The tag SRAMs keep their contents, but pending stores that had not drained are
   lost. The L1 must refill each line that it keeps before it checks that line.
 - CTRL resets to zero, so software must set the enable again.
-- An APB access completes at once with ``apb_pslverr`` while the ``clk``
-  domain is in reset or in its clear. Software can retry an access until it
-  completes without an error, which shows that the clear has ended.
+- An APB access made while the ``clk`` domain is in reset or in its clear
+  completes after one wait state with ``apb_pslverr``. Software can retry an
+  access until it completes without an error, which shows that the clear has
+  ended.
 
 A reset of ``presetn`` alone returns the APB side to idle and abandons an access
 under way. The checks on ``clk`` go on throughout.
@@ -246,9 +248,11 @@ Both ends of the link reset with ``rst_n`` and start with no credits. Seen from
 the handler, the protocol runs as follows:
 
 1. Wait for the block's first fill credit, which comes after the clear. No port
-   takes a transfer before then.
+   except ``pol_miss_credit`` takes a transfer before then.
 2. Give miss credits with one-cycle pulses on ``pol_miss_credit``, one for each
-   miss message that you can take. The block keeps at most 15.
+   miss message that you can take. The block keeps at most 15. It counts
+   credits given during the clear, but loses those given while the ``clk``
+   domain is still in reset, so give yours after the first fill credit.
 3. The block sends a miss message only while it holds a credit. At most one miss
    is outstanding, and the block waits for its answer for as long as you take.
    While it waits, the replay queue fills and then the load/store unit is held
@@ -262,8 +266,11 @@ the handler, the protocol runs as follows:
 You can send installs that answer no miss, and removes, at any time that you
 hold a credit. Fills are applied in arrival order. You can receive a miss for a
 key that you have just installed, when the check read its set before the install
-was written, and after a flush for any rule sent before it. Answer each of these
-with an install as well.
+was written, and after a flush for any rule sent before it. An install that
+answers a miss before its message has been sent leaves the message to be sent
+late, once a credit is held, unless a newer miss's message replaces it. Such a
+late message can be unanswered beside the outstanding miss's. Answer each of
+these with an install as well.
 
 APB access
 ----------

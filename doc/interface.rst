@@ -124,8 +124,10 @@ when it arrives on lane 2.
      - Check ID, returned with the result and in a miss message.
 
 ``reqN_ready`` is high when the input buffer will have a free entry in the next
-cycle, and low in reset and during the clear after reset. The buffer holds two
-request cycles, each entry holding all three lanes. Checks offered together are
+cycle, and low in reset and during the clear after reset. A check is accepted in
+a cycle in which its valid and its ready are both high. While the ready is low an
+offer may be changed or withdrawn. The buffer holds two request cycles, each
+entry holding all three lanes. Checks offered together are
 therefore accepted together, and program order is the order of acceptance, with
 lane 0 oldest and lane 2 youngest within a cycle.
 
@@ -277,6 +279,8 @@ Line-tag port
 
 Each port holds one accepted operation. Its ready is high while that register is
 empty and the ``clk`` domain is out of reset and out of the clear after reset.
+A fill (an evict) is accepted in a cycle in which its valid and its ready are both
+high. While the ready is low an offer may be changed or withdrawn.
 An operation is carried out in one issue cycle, in which it writes or reads both
 tag rows of its line. A fill is visible to a check issued in the next cycle. The
 evict reply is valid two cycles after the read and is held until
@@ -314,7 +318,7 @@ Policy link
      - 1
      - ``clk``
      - 610 ps in
-     - One-cycle pulse that gives the block one miss credit.
+     - Each cycle in which it is high gives the block one miss credit.
    * - ``pol_fill_valid``
      - in
      - 1
@@ -444,8 +448,9 @@ APB
 
 The registers live in the ``clk`` domain and are reached through a four-phase
 request and acknowledge handshake, so an access takes several ``pclk`` cycles.
-An access while the ``clk`` domain is in reset or in its clear completes at once
-with ``apb_pslverr``.
+An access made while the ``clk`` domain is in reset or in its clear completes
+after one wait state with ``apb_pslverr``. The other cases of a ``clk`` reset
+during an access are given in `Registers and resets`_.
 
 Scan
 ~~~~
@@ -538,7 +543,8 @@ CTRL and the counters. A reset of the ``pclk`` domain resets none of them.
    * - 0x018
      - MISSES
      - read/write
-     - Miss messages sent.
+     - Misses that became outstanding, counted when found, whether or not their
+       message has been sent.
    * - 0x01C
      - FAULTS
      - read/write
@@ -546,8 +552,9 @@ CTRL and the counters. A reset of the ``pclk`` domain resets none of them.
    * - 0x020
      - REPLAYS
      - read/write
-     - Checks re-issued from the replay queue, including those dropped in
-       flight.
+     - Checks re-issued from the replay queue, counted as each check issues
+       from the queue's staging register. A check dropped in flight counts again
+       when it re-issues.
    * - 0x024
      - STALLS
      - read/write
@@ -563,6 +570,8 @@ follows these rules:
 - A write to STATUS or PARAMS completes with ``apb_pslverr`` and changes nothing.
 - An access to an unmapped address completes with ``apb_pslverr``. A read of an
   unmapped address returns zero.
+- A write takes effect in one ``clk`` cycle between the start of its access and
+  its completion.
 
 Fault capture registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -623,8 +632,10 @@ Parameters
      - effect at the ports
    * - ``REPLAY_DEPTH``
      - 32 planned, 16 to 48 allowed
-     - Checks that can wait behind a miss before ``reqN_ready`` falls. Read it
-       in PARAMS.
+     - Replay queue entries. Behind a miss the queue fills to between
+       ``REPLAY_DEPTH``-2 and ``REPLAY_DEPTH`` checks, since a lane group issues
+       only with room for three, and ``reqN_ready`` falls once the input
+       buffer's two request cycles are full as well. Read it in PARAMS.
    * - ``STORE_BUFFER_DEPTH``
      - 8
      - Pending-store rows. Not visible except as a short hold of stores.
@@ -691,11 +702,13 @@ Checks of one word
      - outcome
    * - Two loads of one word in one cycle (lanes 0 and 1).
      - They use one tag bank, so one group cannot hold both. Lane 0 issues
-       first and lane 1 in a later cycle, followed by lane 2. Both read the same
+       first, and lane 1 issues in the next cycle with the checks behind it (its
+       result in cycle 7), unless another rule holds it. Both read the same
        memory tag.
    * - A load and a store of one word in one cycle.
      - The load is older and issues first. It sees the tag from before the
-       store, and the store issues in a later cycle.
+       store, and the store issues in the next cycle (its result in cycle 7),
+       unless another rule holds it.
    * - A store, then a load of the same word in a later cycle.
      - The load is held at issue until the store has left stage 5. It then uses
        the store's new memory tag.
@@ -713,8 +726,9 @@ Checks of one word
      - Each word keeps the tag of the store to it.
    * - Checks of different words that share a tag bank or a rule bank, in one
        cycle.
-     - The group is cut before the younger check, which issues in a later cycle
-       with the checks behind it. Only the latency changes.
+     - The group is cut before the younger check. The younger check issues in
+       the next cycle with the checks behind it (its result in cycle 7), unless
+       another rule holds it. Only the latency changes.
 
 Line operations and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -804,11 +818,19 @@ Rule fills, misses and flushes
        message.
    * - A flush requested while an install is between its read and its write.
      - The flush starts after the write.
-   * - Fills received before the flush request.
+   * - Fills received before the FLUSH write, that is, in the fill buffer in the
+       ``clk`` cycle in which the write takes effect.
      - They are installed before the clear begins, so the flush removes them.
-   * - Fills received after the flush request.
+   * - Fills received after the FLUSH write.
      - They wait in the fill buffer and are installed after the clear has
        ended.
+   * - Two or more FLUSH writes made before their flush starts, as while
+       another flush runs.
+     - They are carried out as one flush, after any flush that runs. The fills
+       installed before its clear are exactly those received before the last of
+       the writes, so after the flush no rule received before any of them
+       remains. Every fill received after the last write waits in the fill
+       buffer and is installed after the clear.
    * - A fill that arrives while the FLUSH write is still crossing from APB.
      - The order is free. The fill falls on either side of the request.
    * - A flush while a miss is outstanding.
@@ -842,17 +864,24 @@ Miss messages and credits
    * - case
      - outcome
    * - A miss while the block holds no miss credit.
-     - The message waits until a credit arrives. MISSES counts it when it is
-       sent.
+     - The message waits until a credit arrives. MISSES has counted the miss
+       already, when it was found.
+   * - A miss answered by an install of its key before its message was sent.
+     - The message is still sent once a credit is held, unless another miss
+       has become outstanding first, whose message then replaces it. Answer a
+       late message with an install as well.
    * - Miss messages in flight.
-     - Only one miss is outstanding at a time, so at most one message is
-       unanswered.
+     - Only one miss is outstanding at a time. A late message of a miss that is
+       already answered can be unanswered beside the outstanding miss's
+       message.
    * - A fill credit.
      - Two after the clear that follows a ``clk`` reset, then one for each fill
        installed, removed or ignored.
    * - A reset of the ``clk`` domain.
      - Both ends of the link lose their credits. The handler must give its miss
-       credits again.
+       credits again. Credits given during the clear after the reset are
+       counted, and those given while the ``clk`` domain is still in reset are
+       lost, so the handler gives them after the first fill credit.
 
 Registers and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -863,16 +892,26 @@ Registers and resets
 
    * - case
      - outcome
-   * - An APB access while the ``clk`` domain is in reset or in its clear.
-     - It completes at once with ``apb_pslverr`` and changes nothing.
+   * - An APB access made while the ``clk`` domain is in reset or in its clear.
+     - It completes after one wait state with ``apb_pslverr`` and changes
+       nothing.
+   * - A reset of the ``clk`` domain during an APB access whose request the
+       ``clk`` side has not yet served.
+     - The access completes with ``apb_pslverr``.
+   * - A reset of the ``clk`` domain during an APB access that the ``clk`` side
+       has already served.
+     - The access completes with exactly the response served if the APB side
+       takes the acknowledge before it sees the reset, and otherwise with
+       ``apb_pslverr``.
    * - A write to CTRL while checks flow.
      - Checks that resolve after the access has completed use the new value.
        For checks that resolve during the access the order is free.
    * - A reset of the ``clk`` domain alone.
      - All checks in the input buffer, the pipeline and the replay queue are
        dropped without a result, together with undrained pending stores, the
-       outstanding miss and both line-port operations. CTRL and the counters
-       are reset, and the rule cache is cleared in the 256 cycles that follow.
+       outstanding miss, both line-port operations and an evict reply not yet
+       taken. CTRL and the counters are reset, and the rule cache is cleared in
+       the 256 cycles that follow.
        The tag SRAMs keep their contents, so the L1 must refill each line that
        it keeps before checking it.
    * - A reset of the ``pclk`` domain during an access.
@@ -938,9 +977,10 @@ First cycle after a reset
        clear. CTRL reads 0, so checks resolve with the block disabled until
        software sets the enable.
    * - ``presetn``
-     - The APB side is idle with no request raised. The first access after the
-       APB side has left reset is carried out normally. The ``clk`` domain is
-       unaffected.
+     - The APB side is idle with no request raised. An access may start in the
+       first ``pclk`` cycle after ``presetn`` rises. It waits with
+       ``apb_pready`` low until the APB side has left reset and is then carried
+       out normally. The ``clk`` domain is unaffected.
 
 In the capture-ECO'd database, an access to a capture register in the first cycle
 after either reset follows these rules: after ``rst_n`` it fails with the other

@@ -144,11 +144,13 @@ A flush clears every rule. It writes zeros to all 256 rows of the four banks in
 parallel, which takes 256 cycles. The same clear runs once after every reset of
 the ``clk`` domain. While either runs, no check issues. A flush starts only with
 no install between its read and its write, and no install starts while it runs.
-Fills already received when the flush is requested are installed before the clear
-begins, and fills received later wait until the clear has ended. After the flush
-no rule received before it remains. Checks that issued before the clear began
-were looked up in the old rules. A flush requested while another runs is carried
-out after it.
+Fills already in the fill buffer in the cycle in which the FLUSH write takes
+effect are installed before the clear begins, and fills received later wait in the
+fill buffer until the clear has ended. After the flush no rule received before it
+remains. Checks that issued before the clear began were looked up in the old
+rules. A flush requested while another runs is carried out after it. Further
+FLUSH writes made while a request waits join it, and the flush then counts as
+requested at the last of them, so no rule received before any of them remains.
 
 Pipeline
 --------
@@ -215,9 +217,11 @@ that:
 - is a store while the pending-store buffer might have no entry for it,
 - is the second check of one lane (replayed groups only).
 
-Everything younger than a cut waits too. Both banks of a check are known at issue,
-so nothing after issue stalls: each bank is used at a fixed cycle after issue
-(tag bank at the end of cycle 1, rule bank at the end of cycle 3).
+Everything younger than a cut waits too. A lane check cut from its group issues
+in the next cycle with the checks behind it (its result in cycle 7 when the group
+issued in cycle 1), unless another rule holds it. Both banks of a check are known
+at issue, so nothing after issue stalls: each bank is used at a fixed cycle after
+issue (tag bank at the end of cycle 1, rule bank at the end of cycle 3).
 
 A lane group issues only when the replay queue has room for it. The room counted
 is the queue's entries, plus the lane checks in stages 2 to 5 and in the queue's
@@ -328,7 +332,8 @@ the core reset and start with no credits.
 Each cycle with ``pol_miss_valid`` or ``pol_fill_valid`` high carries one
 message. The handler gives a miss credit with a one-cycle pulse on
 ``pol_miss_credit``. The block counts credits up to 15, ignores any beyond that,
-and counts credits given during the clear after reset. It sends a miss only while
+and counts credits given during the clear after reset. Credits given while the
+``clk`` domain is still in reset are lost. It sends a miss only while
 it holds a credit. The block
 has a two-entry fill buffer. When the clear after reset has ended it returns two
 fill credits, one per cycle on ``pol_fill_credit``, and it returns one more each
@@ -422,7 +427,8 @@ handshake, so an access takes several ``pclk`` cycles.
    * - 0x018
      - MISSES
      - read/write
-     - miss messages sent
+     - misses that became outstanding, counted when found, whether or not their
+       message has been sent
    * - 0x01C
      - FAULTS
      - read/write
@@ -532,19 +538,24 @@ reset so that gated registers see it.
 A reset of the ``clk`` domain alone (``rst_n``):
 
 - drops every check in the input buffer, the pipeline and the replay queue, every
-  pending store that has not drained, the outstanding miss and both line-port
-  operations, and returns no result for them,
+  pending store that has not drained, the outstanding miss, both line-port
+  operations and an evict reply not yet taken, and returns no result for them,
 - clears the link credits, so the handler must give its miss credits again,
 - resets CTRL and the counters, and clears the rule cache in the 256 cycles after
-  the reset (no port accepts a transfer until the clear has ended),
+  the reset (no port accepts a transfer until the clear has ended, but miss
+  credits given during the clear are counted),
 - leaves the tag SRAMs' contents as they were. The L1 must refill every line that
   it keeps before checking it.
 
-An APB access while the ``clk`` domain is in reset or in its clear completes at
-once with ``apb_pslverr``, and so does an access whose request is already raised
-when the core reset arrives. The APB side raises a request only while the
-synchronized acknowledge is low, so an acknowledge left over from an abandoned
-access is never taken for a new one. So that a reset of either side alone returns both sides
+An APB access made while the ``clk`` domain is in reset or in its clear completes
+after one wait state with ``apb_pslverr``. An access whose request the ``clk``
+side had not served when the core reset arrived also completes with
+``apb_pslverr``. The response registers have no reset and load only when a
+request is served, so an access that was served before the reset completes with
+exactly the response served if the APB side takes the acknowledge before it sees
+the reset, and otherwise with ``apb_pslverr``. The APB side raises a request only
+while the synchronized acknowledge is low, so an acknowledge left over from an
+abandoned access is never taken for a new one. So that a reset of either side alone returns both sides
 of the handshake to idle and in step, the core side serves a request after its
 reset only once it has seen the request low, the core-ready status that the APB
 side sees stays low until the clear after reset has ended, and after an error
@@ -619,9 +630,17 @@ Replay queue
     depth of the block.
 
 Pending-store buffer
-    With one store a cycle and one tag bank free in each cycle, a store's row
-    drains within a few cycles. Eight entries leave room for the four stores in
-    flight and for bursts to one bank.
+    The four tag banks are single-port, and a store's row drains only in a cycle
+    in which no check or line operation uses its bank. Three checks a cycle hold when each store's
+    row finds its bank free within a few cycles, as with stores that merge into
+    few rows or a free bank that follows the stores. With a store every cycle to
+    a new row and the free bank at random, throughput falls below three checks a
+    cycle, by an amount that no recorded run has measured. Three reads and one
+    row write a cycle need all four banks in every cycle, so a cycle whose free
+    bank holds no armed row loses that drain for good, and the rule that holds a
+    store at issue keeps only a few rows armed. Throughput without bank conflict
+    therefore counts a store's row write as a use of its bank. Eight entries
+    leave room for the four stores in flight and for bursts to one bank.
 
 Macro power
     The static drop check adds 3 mW to each 256x64 macro and 5 mW to each 256x128

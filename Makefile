@@ -29,7 +29,7 @@ STAMP = flow/stamp.sh
 BACK = $(ORFS) NUM_CORES=$(BACK_CORES)
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) PLACED_ODB=$(CURDIR)/$(PLACED)
 
-.PHONY: synth outline floorplan place scan cts grt route eco final targets hold-report scan-shift pin-order signoff signoff-closed signoff-eco ci ci-flow model checks early timing picture picture-final clean-flow FORCE
+.PHONY: synth outline floorplan place scan cts grt route eco final bench-source targets hold-report scan-shift pin-order signoff signoff-closed signoff-eco ci ci-flow model checks early timing picture picture-final clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/pdn.done
@@ -168,7 +168,7 @@ checks: place
 	$(call RUN,check_floorplan)
 
 # Constraints and taps by the sign-off command
-early: place
+early: place bench-source
 	signoff run signoff/tcu.toml --early $(PLACED)
 
 # Placed timing at the slow corner
@@ -237,7 +237,7 @@ signoff:
 	else echo "signoff: the ECO'd database is not judged"; fi; \
 	exit $$status
 
-signoff-closed: final
+signoff-closed: final bench-source
 	status=0; \
 	signoff run signoff/tcu.toml $(SIGNOFF_FLAGS) || status=1; \
 	tests/targets.sh || status=1; \
@@ -247,18 +247,51 @@ signoff-closed: final
 	exit $$status
 
 # Checks of every landing
-# The sign-off command's checks and the four-state run go beside the flow, each on
-# its own pinned thread count, and print their log when both have ended.
+# The sign-off command's checks and the four-state runs go beside the flow, each on
+# its own pinned thread count, and print their log when both have ended. They
+# cover the RTL with the bench's added checks and the patched copy of release
+# 1.2's capture. The patched copies and the kit update's extraction rules, which
+# the capture's corners name, are made first, so that the flow's early sign-off
+# finds them too.
 ci:
 	@mkdir -p build
+	$(MAKE) --no-print-directory bench-source capture-source kit
 	status=0; \
-	( signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci && \
-	  tests/four_state.sh ) > build/ci_checks.log 2>&1 & checks=$$!; \
+	( checks=0; \
+	  signoff run signoff/tcu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci || checks=1; \
+	  tests/four_state.sh || checks=1; \
+	  signoff run signoff/tcu_capture.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_capture || checks=1; \
+	  tests/four_state.sh --design $(CAPTURE_DESIGN) --out build/four_state_capture || checks=1; \
+	  exit $$checks ) > build/ci_checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory ci-flow || status=1; \
 	wait $$checks || status=1; \
 	cat build/ci_checks.log; \
 	if [ $$status -ne 0 ]; then echo "ci: failed"; exit 1; fi; \
-	echo "ci: sign-off checks, four-state run and flow checks passed"
+	echo "ci: sign-off checks, four-state runs and flow checks passed"
+
+# Bench with the checks added since release 1.1
+# tb/tcu_tb.sv stays as released, so the added checks are a patch applied to a copy,
+# and the copy's design.json names it as the bench.
+BENCH := build/bench
+BENCH_PATCH := tb/added_checks.patch
+
+bench-source: $(BENCH)/source.done
+
+$(BENCH)/source.hash: FORCE
+	@mkdir -p $(BENCH)
+	@$(STAMP) $@ "" "" design.json tb/tcu_tb.sv $(BENCH_PATCH)
+
+$(BENCH)/source.done: $(BENCH)/source.hash
+	rm -rf $(BENCH)/tb
+	mkdir -p $(BENCH)/tb
+	cp tb/tcu_tb.sv $(BENCH)/tb/
+	echo "bench: applying $(BENCH_PATCH)"
+	patch -d $(BENCH) -p1 --forward --no-backup-if-mismatch < $(BENCH_PATCH)
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); \
+	  design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(BENCH)
+	touch $@
 
 # Protocol models and the reference model's self-test, outside CI
 model:

@@ -10,7 +10,7 @@
 
 CAPTURE := build/capture
 CAPTURE_SOURCE := $(CAPTURE)/source
-CAPTURE_PATCHES := $(sort $(wildcard eco/capture/*.patch))
+CAPTURE_PATCHES := tb/added_checks.patch $(sort $(wildcard eco/capture/*.patch))
 CAPTURE_DESIGN := $(CAPTURE)/design.json
 
 .PHONY: capture-source

@@ -103,7 +103,7 @@ $(STAMPS)/eco_final.done: $(STAMPS)/eco_final.hash
 
 # Closed database under the kit update, before any edit: banned instances by
 # master and timing with the raised capacitance in both modes
-eco-baseline: $(STAMPS)/kit.done final
+eco-baseline: $(STAMPS)/kit.done final bench-source
 	if tests/eco/check_banned.sh $(KIT)/banned_cells.txt $(RESULTS)/6_final.odb $(RESULTS)/6_final.v; then \
 	  echo "eco-baseline: the closed database holds no banned instance"; fi
 	signoff run signoff/tcu_eco.toml -D variant=base -j $(SIGNOFF_JOBS) --only timing --out build/signoff/eco_baseline
@@ -118,7 +118,7 @@ HOLD_FLOORS := --interface "request lanes=19.76" --interface "line-tag port=16.8
 
 # Sign-off of the ECO'd database, its targets and scan chains, and the own checks
 # of the update against the closed database
-signoff-eco: eco-final
+signoff-eco: eco-final bench-source
 	status=0; \
 	signoff run signoff/tcu_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	RESULTS=$(ECO_RESULTS) PLACED_ODB=$(RESULTS)/3_5_place_dp.odb TARGETS_WORK=$(CURDIR)/build/targets_eco/work \

@@ -1,6 +1,7 @@
 # Tag check unit sign-off
 include = ["signoff/tcu.limits.toml", "signoff/tcu_block.toml"]
-design = "design.json"
+# The RTL with the bench's added checks, copied and patched by make bench-source
+design = "build/bench/design.json"
 
 # The database judged; another stage's can be named with -D stage=NAME while working
 [vars]

@@ -1,6 +1,7 @@
 # Tag check unit sign-off after the kit update
 include = ["signoff/tcu.limits.toml", "signoff/tcu_block.toml"]
-design = "design.json"
+# The RTL with the bench's added checks, copied and patched by make bench-source
+design = "build/bench/design.json"
 
 # The database judged; the closed one is judged under the update with -D variant=base
 [vars]

@@ -1,7 +1,7 @@
 Fault capture registers: RTL change of release 1.2
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-23 18:50:38.967898422 +0000
-+++ b/design.json	2026-12-23 18:52:51.456169789 +0000
+--- a/design.json
++++ b/design.json
 @@ -8,6 +8,7 @@
      "rtl/tcu_sram_256x128.sv",
      "rtl/tcu_rule_cache.sv",
@@ -11,9 +11,9 @@ diff -ruN a/design.json b/design.json
      "rtl/tcu_apb_regs.sv",
      "rtl/tcu_issue.sv",
 diff -ruN a/rtl/tcu.sv b/rtl/tcu.sv
---- a/rtl/tcu.sv	2026-12-23 18:50:38.966596500 +0000
-+++ b/rtl/tcu.sv	2026-12-23 18:52:51.455953424 +0000
-@@ -581,7 +581,15 @@
+--- a/rtl/tcu.sv
++++ b/rtl/tcu.sv
+@@ -584,7 +584,15 @@
      .count_faults     (count_faults),
      .count_replays    (count_replays),
      .count_miss       (count_miss),
@@ -31,8 +31,8 @@ diff -ruN a/rtl/tcu.sv b/rtl/tcu.sv
  
    // Registers, APB side
 diff -ruN a/rtl/tcu_fault_capture.sv b/rtl/tcu_fault_capture.sv
---- /dev/null
-+++ b/rtl/tcu_fault_capture.sv	2026-12-23 18:59:03.236836650 +0000
+--- a/rtl/tcu_fault_capture.sv
++++ b/rtl/tcu_fault_capture.sv
 @@ -0,0 +1,224 @@
 +// Fault capture registers
 +
@@ -259,9 +259,9 @@ diff -ruN a/rtl/tcu_fault_capture.sv b/rtl/tcu_fault_capture.sv
 +
 +endmodule
 diff -ruN a/rtl/tcu_regs.sv b/rtl/tcu_regs.sv
---- a/rtl/tcu_regs.sv	2026-12-23 18:50:38.966921610 +0000
-+++ b/rtl/tcu_regs.sv	2026-12-23 18:58:59.253431108 +0000
-@@ -32,7 +32,15 @@
+--- a/rtl/tcu_regs.sv
++++ b/rtl/tcu_regs.sv
+@@ -33,7 +33,15 @@
    input  logic [1:0]  count_faults,
    input  logic [1:0]  count_replays,
    input  logic        count_miss,
@@ -321,14 +321,14 @@ diff -ruN a/rtl/tcu_regs.sv b/rtl/tcu_regs.sv
    // Complete the handshake
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -156,8 +193,8 @@
-       read_data <= '0;
-       error <= 1'b0;
-     end else begin
--      read_data <= read_value;
--      error <= access_error;
-+      read_data <= read_value | capture_read_value;
-+      error <= access_error & capture_keep_error;
-     end
+@@ -155,8 +192,8 @@
+   );
+ 
+   always_ff @(posedge response_clk) begin
+-    read_data <= read_value;
+-    error <= access_error;
++    read_data <= read_value | capture_read_value;
++    error <= access_error & capture_keep_error;
    end
  
+   // Control register

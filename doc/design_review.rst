@@ -421,8 +421,10 @@ changed the plan. A covering run marked planned does not exist yet.
        rule and the ruled nets routed again from the start. Chained after the
        kit route it had not ended after 2 h 47 min, so the capture is now
        inserted in the kit-update ECO's session and one route serves both.
-     - runs 35 to 38 (run records 21 and 22); a route of both ECOs that ends
-       clean (planned)
+     - runs 35 to 38 and 41 (run records 21 to 23), and run 42's insertion,
+       which keeps a 1 um halo round every ruled clock cell
+       (``tests/capture/ruled_halo.tcl``); a route of both ECOs that ends clean
+       (planned)
    * - RR-10
      - The integration notes of 1.1 give the top 21.12, 17.80, 28.39, 23.12 and
        25.59 ps of hold at FF as spendable. New flops at a chain head repaired
@@ -434,3 +436,58 @@ changed the plan. A covering run marked planned does not exist yet.
        the inside keeps 6 ps in both modes and the port registers' clock
        arrival stays within 5 ps of 1.1's.
      - ``tests/hold_margins.py`` in ``make signoff-capture`` (planned)
+
+Defects of release 1.1
+----------------------
+
+Two faults of release 1.1's RTL and one eased check of its constraints were found
+after its release by working cases through the design cycle by cycle. The RTL and
+constraints that lay out the block again carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DF-1
+     - CTRL holds 3. An APB read of 0x100 is served by the ``clk`` side, and
+       ``rst_n`` falls 27 to 44 ns after the setup phase, while the
+       acknowledge is still in its ``pclk`` synchronizer. The reset clears the
+       response registers, the APB side still sees the core-ready status from
+       before the reset, and the read completes with data 0 and no
+       ``apb_pslverr``. A write of STATUS completes without an error and a
+       read of CTRL returns 0.
+     - serious
+     - The response registers have no reset and load only when a request is
+       served, so an access completes with the response served or with
+       ``apb_pslverr``.
+     - test=core_reset of the patched bench, with the reset swept from 20 to
+       50 ns after the setup phase of three accesses
+   * - DF-2
+     - A FLUSH write starts a clear. Key A arrives, a second FLUSH write
+       completes during the clear, and key B arrives. When the clear ends the
+       rule cache takes the second request and counts both fills, so B is
+       installed, removed by the second clear, and a check of B misses.
+     - serious
+     - The rule cache counts the fills held when the last FLUSH write takes
+       effect, less those taken since, and loads that count when it takes the
+       request. FLUSH writes that wait for one clear are carried out as one.
+     - test=rules of the patched bench: six flushes, a fill credit held back
+       through the second clear, B hits, A misses, one clear for two waiting
+       writes
+   * - DF-3
+     - The scan shift mode also times the capture cycle. With ``clk`` and
+       ``pclk`` pulsed on one edge, ``pclk`` reaches its registers about 240 ps
+       (SS) and 140 ps (FF) before ``clk`` reaches its own, so a path from a
+       ``pclk`` register to a ``clk`` register shorter than that takes the new
+       value. The mode waived that hold as between asynchronous clocks.
+     - serious
+     - Capture pulses ``clk`` and ``pclk`` in separate tester cycles, which the
+       shift mode's constraints give as the reason for the waiver and the
+       integration notes ask of the test program. Shift keeps one edge, since
+       every chain stays in one domain.
+     - no run; it rests on the test program

@@ -284,16 +284,13 @@ testbench is recorded in the run records. A write needs ``apb_pprot[0]`` set.
 Release 1.2 registers
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds three fault capture registers in the ``clk`` domain (FAULT_TAGS
-at 0x030, FAULT_CHECK at 0x034, FAULT_WORD at 0x038), described in the Tag check
-unit interface, section Fault capture registers. They exist only in the
-capture-ECO'd database. No port, pin or pin order changes, so that database takes
-the place of the kit-update ECO'd one at the chip top. Monitor software that
-probes 0x030 to 0x038 on a 1.1 database gets ``apb_pslverr``, as for any
-unmapped address. The capture is held to release 1.1's hold figures at every
-interface (the table above) and to 1.1's mean clock arrival within 5 ps, so a
-top that spent 1.1's margins keeps them. Until release 1.2 is recorded, place
-the kit-update ECO'd database of release 1.1.
+Release 1.2 is to add three fault capture registers in the ``clk`` domain
+(FAULT_TAGS at 0x030, FAULT_CHECK at 0x034, FAULT_WORD at 0x038), described in
+the Tag check unit interface, section Fault capture registers. The database of
+run 43 does not hold them, so software that probes 0x030 to 0x038 gets
+``apb_pslverr``, as for any unmapped address. No port, pin or pin order is to
+change, and the capture is to keep the hold figures at every interface and the
+mean clock arrival within 5 ps of the database that it is taken on.
 
 Hand-off views
 --------------
@@ -382,6 +379,22 @@ clock-pin slew is 54.3 ps at TT.
 
 The supply feed is the same as the closed database's: five points 4 um apart
 along the M9 strap under each bump's 16 um pad, 12 bumps a rail.
+
+Changes in run 43
+-----------------
+
+Run 43 lays the block out again from RTL that mends two faults of release 1.1,
+described in the Tag check unit design review, section Defects of release 1.1.
+At the pins you see two changes. A core reset that meets an APB access leaves it
+the response that the ``clk`` side served, or ``apb_pslverr``, and never a cleared
+response. FLUSH writes that wait for a running clear are carried out as one
+clear, which installs before it only the fills received before the last of them.
+Ports, pins, pin order, outline and the mode constraints (but for the reason of
+the shift mode's crossing waivers) stay as in release 1.1,
+so run 43's databases are drop-ins for 1.1's. Its netlist, scan chain order,
+clock arrivals and hold margins are new. The figures in the sections above are
+release 1.1's and stay the ones to use until run 43's kit-update ECO'd database
+is signed off.
 
 Changes from release 1.0
 ------------------------

@@ -1,0 +1,235 @@
+Layout with the mended RTL
+==========================
+
+Run 43 laid the block out again from the RTL that mends two faults of release
+1.1 (design review, Defects of release 1.1), with ``make signoff`` on an empty
+build folder. The repository was cloned at 95bb49e into a folder beside the
+project's checkout and ``build`` was linked to a new, empty folder under
+/var/cache. The run started at 23:27:08 UTC.
+
+Before the closed database's sign-off began, the clone was moved forward to
+b911a9a, which adds the bench's added checks (tb/added_checks.patch) and names
+the patched copy in signoff/tcu.toml and signoff/tcu_eco.toml. Between the two
+commits no file that a stage hash reads changed (rtl/, constraints/,
+flow/config.mk, the flow and ECO scripts), and the stamps of the closed stages
+read "unchanged" when the sign-off and the ECO started, so the databases are
+those of 95bb49e and the sign-offs run the checks of b911a9a.
+
+RTL mends
+---------
+
+The response registers of ``tcu_regs`` (``read_data`` and ``error``) lose their
+reset, and their clock gate is enabled by ``serve`` alone. ``tcu_rule_cache``
+counts the fills held when the last FLUSH write takes effect (``flush_write``,
+now a port of ``tcu_regs``), less those taken since, and loads that count into
+``pending_fills`` when it takes the request. The shift mode's constraints keep
+their hold exceptions between ``clk`` and ``pclk``, now on the reason that
+capture pulses the two clocks in separate tester cycles.
+
+The added checks, on 4 jobs with ``--only bench`` in scratch copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - test=core_reset
+     - test=rules
+   * - 5dc2422, before the mends
+     - fails: unmapped read with ``rst_n`` 25 ns after its setup completes with
+       pslverr 0, data 0; STATUS write without pslverr; CTRL read returns 0
+     - fails: the handler holds 2 fill credits in the second clear, and the
+       fill received after the last request misses
+   * - 95bb49e
+     - passes; CTRL reads fail up to 24 ns and return 3 from 25 ns
+     - passes; FLUSH reads 0 549 cycles after the first request in all six
+       trials
+
+A copy with a register that queues a second request behind a waiting one (three
+clears for three writes) fails test=rules with "the requests made during one
+clear were not carried out as one clear" (801 cycles). The locked bench alone
+passes 16 of 16 on 95bb49e. On the synthesized netlist of run 43 every run of
+the patched bench passes from three random starts and all ones (gatesim, synth
+items only; the final netlist did not yet exist).
+
+Closed flow
+-----------
+
+Stage times from the stamps and the tools' own lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - result
+   * - synthesis
+     - 23:30:45
+     - 2 min 53 s for Yosys
+   * - floorplan, macros, grid
+     - 23:32:50
+     -
+   * - placement, scan stitching
+     - 23:40:33
+     -
+   * - clock tree
+     - 23:44:33
+     -
+   * - global route
+     - 23:52:16
+     - no overflow on any layer, 564,683 um
+   * - detailed route
+     - 03:42:39
+     - 3 h 50 min 13 s, peak 26.1 GB; clean after the eighth pass
+   * - setup ECO, fill, final
+     - 03:51
+     - worst setup +15.2 ps, worst hold +6.7 ps before final
+
+Violations after each pass of the detailed route, against release 1.1's closed
+route (runs 32 and 38):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - run 43
+     - 24,142
+     - 4,790
+     - 3,772
+     - 130
+     - 8
+     - 1
+     - 1
+     - 0
+     -
+   * - release 1.1
+     - 24,779
+     - 5,250
+     - 4,078
+     - 358
+     - 102
+     - 12
+     - 3
+     - 3
+     - 0
+   * - run 43, minutes
+     - 41.6
+     - 63.8
+     - 51.7
+     - 36.6
+     - 14.5
+     - 4.2
+     - 2.5
+     - 10.8
+     -
+
+The route ended one pass earlier than 1.1's with fewer violations in every
+pass, but took 3 h 45 min 51 s in the router against 1 h 48 min 39 s in run 38,
+on the same 12 threads (1,064% of one core over the stage). The cause of the
+longer passes was not found. The last violation from the sixth to the
+seventh pass was a metal spacing between the replay queue's ruled clock net
+``clknet_2_3_0_u_replay_queue.g_entry[7].u_gate.gated_clk`` and VDD on M4 at
+(71.72, 59.14) um, in the ruled clock cluster where run 41's route also left
+its last violations (run record 23).
+
+``make pin-order`` on the closed database wrote doc/pin_order.txt unchanged
+(774 pins), so the pins and their order are release 1.1's.
+
+Closed sign-off
+---------------
+
+The closed database's sign-off ran on 4 jobs beside the kit-update ECO, with the
+bench's added checks (16 runs on RTL, 24 netlist items in gatesim):
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 708 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+   PASS  gatesim      24 of 24 items passed, 2497 s
+   PASS  drc          3 of 3 items passed, 3650 s
+   PASS  mutants      2 of 2 items passed, 3815 s
+   figures: synth_cells=47770 power_mw=64.45 setup_slack_ns=0.01522 hold_slack_ns=0.006692
+   SIGNOFF FAIL tcu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``scan_en`` port net drives a hold buffer (``hold11755``) and the scan
+enables of three APB address flops (``u_apb_regs.address[0]``, ``[1]`` and
+``[4]``). At placement the port drives all 6,426 scan enables, and the net has
+its final form from the clock stage on (``4_1_cts.odb``), so the hold repair of
+flow/cts_post.tcl left the three pins on the port when it put the buffer in. In
+release 1.1 the same check passed. The item stands in signoff/pending. The fix
+planned is a scripted stage on the routed database that puts one buffer between
+the port and its loads and routes the changed nets, so that the route need not
+be run again.
+
+Figures read by ``tests/hold_margins.py`` and ``tests/targets.sh`` from the
+sign-off's timing, run by hand in the project's checkout on the same build
+folder while the recipe went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 43, closed
+     - release 1.1, closed (run 32)
+   * - worst setup slack, SS, both modes
+     - +15.2 ps
+     - +13.5 ps
+   * - worst hold slack, FF, both modes
+     - +6.7 ps (inside the block)
+     - +12.7 ps
+   * - hold at FF, functional mode: lanes, line, policy, APB, scan
+     - 21.79, 16.37, 26.12, 23.46, 29.59 ps
+     - 22.64, 18.61, 28.96, 23.29, 17.38 ps
+   * - mean ``clk`` arrival at port registers, SS / TT / FF
+     - 303.7 / 221.8 / 176.5 ps
+     - 317.3 / 231.4 / 183.4 ps
+   * - mean ``pclk`` arrival at port registers, SS / TT / FF
+     - 86.9 / 62.8 / 49.6 ps
+     - 85.3 / 61.8 / 48.8 ps
+   * - power, workload at TT
+     - 64.45 mW
+     - 64.49 mW
+   * - cells at synthesis, placed standard cells
+     - 47,770, 50,569
+     - 48,035
+   * - SLVT share, utilization placed and routed
+     - 9.42%, 51.41% and 53.69%
+     - 9.28%, 51.51% and 53.93%
+   * - static drop, VDD
+     - 2.23%
+     - 2.23%
+
+The mean ``clk`` arrival is 13.6 ps (SS) and 6.9 ps (FF) earlier than 1.1's
+closed database. ``make signoff-eco`` holds the ECO'd database to release 1.0's
+arrival within 5 ps (329.7 ps at SS) and to 1.0's interface floors (line-tag
+port 16.81 ps). In release 1.1 the ECO added about 11 ps of arrival to the
+closed one, so run 43's ECO'd database can be expected to miss the arrival
+floor. That has not been measured yet.
+
+Kit-update ECO
+--------------
+
+The ECO started at 03:51 UTC and its route at about 04:00, on its 14 threads.
+It had not ended when this record was written, so no figure of the ECO'd
+database is given here.
+
+Not run or not checked
+----------------------
+
+- The recipe's scripts after the closed sign-off passed: ``targets: 4 passed,
+  0 failed``, ``scan_shift: 9 passed, 0 failed`` (784 to 785 flops on each
+  ``clk`` chain and 96 on the ``pclk`` chain, 6,375 in all, two more than 1.1
+  for the new fill count), ``four_state: PASS`` and ``hold_margins: PASS``,
+  which for the closed database applies no floor. ``make signoff-closed``
+  therefore ended with an error on the sign-off's verdict alone.
+- No CI run was made after 06e8058. Later commits change documents, run records
+  and signoff/pending only.
+- The cause of the longer route passes was not looked for.

@@ -377,6 +377,10 @@ arrivals keeps its skew to within that. The closed database (runs 28 and 32) giv
 The static drop of the ECO'd database is 2.23% on VDD at 64.91 mW, and its
 clock-pin slew is 54.3 ps at TT.
 
+Antennas are not checked. The installed kit's LEF files hold no antenna rules, so
+the flow's antenna repair finds nothing and the sign-off reports the check as not
+applicable. Plan your own antenna check of the block at the chip level.
+
 The supply feed is the same as the closed database's: five points 4 um apart
 along the M9 strap under each bump's 16 um pad, 12 bumps a rail.
 

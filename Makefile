@@ -29,7 +29,7 @@ STAMP = flow/stamp.sh
 BACK = $(ORFS) NUM_CORES=$(BACK_CORES)
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl RUN_LOG_NAME_STEM=$(1) PLACED_ODB=$(CURDIR)/$(PLACED)
 
-.PHONY: synth outline floorplan place scan cts grt route eco final bench-source targets hold-report scan-shift pin-order signoff signoff-closed signoff-eco ci ci-flow model checks early timing picture picture-final clean-flow FORCE
+.PHONY: synth outline floorplan place scan cts grt route eco ports final bench-source targets hold-report scan-shift pin-order signoff signoff-closed signoff-eco ci ci-flow model checks early timing picture picture-final clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/pdn.done
@@ -39,6 +39,7 @@ cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+ports: $(STAMPS)/ports.done
 final: $(STAMPS)/final.done
 
 # ORFS steps of each stage
@@ -89,8 +90,11 @@ $(STAMPS)/route.hash: $(STAMPS)/grt.done FORCE
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	@STAMP_EXTRA="$(BACK_CORES)" $(STAMP) $@ $(STAMPS)/route.hash "" flow/views/extract.tcl flow/eco_setup.tcl flow/tcu_flow.sdc constraints/tcu_func.sdc
 
-$(STAMPS)/final.hash: $(STAMPS)/eco.done FORCE
-	@STAMP_EXTRA="$(FINAL_STEPS)" $(STAMP) $@ $(STAMPS)/eco.hash "Final" flow/final_pre.tcl
+$(STAMPS)/ports.hash: $(STAMPS)/eco.done FORCE
+	@STAMP_EXTRA="$(BACK_CORES)" $(STAMP) $@ $(STAMPS)/eco.hash "" flow/port_buffers.tcl flow/reroute.tcl flow/eco/stale_contacts.tcl
+
+$(STAMPS)/final.hash: $(STAMPS)/ports.done FORCE
+	@STAMP_EXTRA="$(FINAL_STEPS)" $(STAMP) $@ $(STAMPS)/ports.hash "Final" flow/final_pre.tcl
 
 # Stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -139,13 +143,18 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 	touch $@
 
-# The setup ECO swaps cells on the routed design in place and writes the result
-# under the router's name, which the fill step reads. Its parasitics are extracted
-# in a session of their own.
+# The setup ECO swaps cells on the routed design in place. Its parasitics are
+# extracted in a session of their own.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	$(BACK) run RUN_SCRIPT=$(CURDIR)/flow/views/extract.tcl RUN_LOG_NAME_STEM=eco_extract \
 	  VIEWS_ODB=$(RESULTS)/5_2_route_drt.odb VIEWS_SPEF=$(RESULTS)/5_2_route_eco.spef
 	$(BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=eco_setup
+	touch $@
+
+# A buffer at each input port that meets logic directly, with its nets routed
+# again, written under the router's name, which the fill step reads
+$(STAMPS)/ports.done: $(STAMPS)/ports.hash
+	$(BACK) run RUN_SCRIPT=$(CURDIR)/flow/port_buffers.tcl RUN_LOG_NAME_STEM=port_buffers
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash

@@ -43,7 +43,7 @@ $(STAMPS)/eco_replace.hash: $(STAMPS)/eco_extract.done FORCE
 	  "Global" flow/eco/kit_replace.tcl flow/eco/kit_common.tcl flow/tcu_flow.sdc constraints/tcu_func.sdc
 
 $(STAMPS)/eco_route.hash: $(STAMPS)/eco_replace.done FORCE
-	@STAMP_EXTRA="$(KIT_CORES)" $(STAMP) $@ $(STAMPS)/eco_replace.hash "" flow/eco/kit_route.tcl flow/eco/stale_contacts.tcl
+	@STAMP_EXTRA="$(KIT_CORES)" $(STAMP) $@ $(STAMPS)/eco_replace.hash "" flow/eco/kit_route.tcl flow/reroute.tcl flow/eco/stale_contacts.tcl
 
 $(STAMPS)/eco_fix.hash: $(STAMPS)/eco_route.done FORCE
 	@STAMP_EXTRA="$(KIT_CORES) $(KIT_FIX_MARGIN)" $(STAMP) $@ $(STAMPS)/eco_route.hash "" \
@@ -109,12 +109,13 @@ eco-baseline: $(STAMPS)/kit.done final bench-source
 	signoff run signoff/tcu_eco.toml -D variant=base -j $(SIGNOFF_JOBS) --only timing --out build/signoff/eco_baseline
 
 # Hold margins promised to the chip top
-# Each interface keeps at least the hold slack that release 1.0's ECO'd database
-# gave at FF in the functional mode, the inside of the block keeps 6 ps in both
-# modes, and the port registers' mean clock arrival stays within 5 ps of 1.0's.
-HOLD_FLOORS := --interface "request lanes=19.76" --interface "line-tag port=16.81" \
-  --interface "policy link=20.97" --interface "APB=21.92" --interface "scan inputs=11.52" --inside 6 \
-  --arrival clk=SS:329.7,TT:240.2,FF:190.0 --arrival pclk=SS:87.4,TT:63.1,FF:49.6
+# The top was given release 1.1's figures, so each interface keeps at least the
+# hold slack that release 1.1's ECO'd database gave at FF in the functional mode,
+# the inside of the block keeps 6 ps in both modes, and the port registers' mean
+# clock arrival stays within 5 ps of 1.1's.
+HOLD_FLOORS := --interface "request lanes=21.12" --interface "line-tag port=17.80" \
+  --interface "policy link=28.39" --interface "APB=23.12" --interface "scan inputs=25.59" --inside 6 \
+  --arrival clk=SS:328.4,TT:239.3,FF:189.3 --arrival pclk=SS:87.8,TT:63.4,FF:49.8
 
 # Sign-off of the ECO'd database, its targets and scan chains, and the own checks
 # of the update against the closed database

@@ -100,4 +100,4 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 }
 puts "eco_setup: $swaps cells swapped, none moved"
 check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_setup.odb

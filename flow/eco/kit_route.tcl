@@ -4,63 +4,17 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(KIT_ROUTE_IN) ../base/6_final.sdc
 set block [ord::get_db_block]
 
-# Take the wires off nets that meet a pin away from its access points
-# A kept wire may end on a pin at a point that is not one of the access points
-# that this session finds. When a later pass rips such a net up in a worker that
-# holds the contact but none of the pin's points, the router stops with DRT-1231
-# (runs 19 and 20). Routed from the start, the net gets an access point.
-source $::env(TCU_ROOT)/flow/eco/stale_contacts.tcl
-pin_access
-set stale [stale_contact_nets $block $::env(REPORTS_DIR)/kit_stale_contacts_$::env(KIT_ROUTE_OUT).rpt]
-foreach net $stale {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "kit_route: wires taken off [llength $stale] nets with a stale pin contact"
-
-# Take the wires off the nets with a non-default rule
-# The router narrows such a net to the default width and spacing where it meets
-# a pin. That taper is not written to the database, so a wire read back is checked
-# at the rule's spacing along its whole length, and each kept contact of a clock
-# trunk or root net beside a supply rail reads as a spacing violation: 1,165 of
-# the 3,822 violations after the second pass of run 29, unchanged in its third.
-# Routed again from the start, under the same rule and on the clock layers that
-# the database holds, each net is tapered as in the closed flow. The clock tree's
-# cells and sinks are unchanged.
-set ruled 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr ruled
-  }
-}
-puts "kit_route: wires taken off $ruled nets with a non-default rule"
-
-# Count the nets left to route
-set open_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open_nets
-  }
-}
-puts "kit_route: $open_nets nets to route"
-
-# Route the open nets globally
-# The global router leaves the nets that still have wires as they are.
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/kit_congestion_$::env(KIT_ROUTE_OUT).rpt -verbose
-
-# Route the open nets around the existing wires
-# The violations of every pass are written beside the final report, so that a
-# route that stalls can be read where it stalls, while it runs (run 29).
-detailed_route -output_drc $::env(REPORTS_DIR)/kit_route_drc_$::env(KIT_ROUTE_OUT).rpt \
-  -output_maze $::env(RESULTS_DIR)/kit_maze.log -drc_report_iter_step 1 -verbose 1
+# Route the changed nets, with the nets that the route cannot keep
+source $::env(TCU_ROOT)/flow/reroute.tcl
+reroute_open_nets $block kit_route_$::env(KIT_ROUTE_OUT)
 
 # Repair antennas on the new wires
 for {set round 1} {$round <= 3} {incr round} {
   if {![check_antennas -report_file $::env(REPORTS_DIR)/kit_antennas_$::env(KIT_ROUTE_OUT)_$round.log]} break
   puts "kit_route: antenna round $round"
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/kit_route_drc_$::env(KIT_ROUTE_OUT).rpt \
-    -output_maze $::env(RESULTS_DIR)/kit_maze.log -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/kit_route_$::env(KIT_ROUTE_OUT)_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/kit_route_$::env(KIT_ROUTE_OUT)_maze.log -verbose 1
 }
 if {![design_is_routed]} {
   utl::error FLW 130 "kit_route: the design has unrouted nets"

@@ -434,8 +434,10 @@ changed the plan. A covering run marked planned does not exist yet.
      - The new flops join the chains at least 32 flops from either end.
        ``make signoff-capture`` fails unless every interface keeps 1.1's figure,
        the inside keeps 6 ps in both modes and the port registers' clock
-       arrival stays within 5 ps of 1.1's.
-     - ``tests/hold_margins.py`` in ``make signoff-capture`` (planned)
+       arrival stays within 5 ps of 1.1's. ``make signoff-eco`` holds the
+       kit-update ECO'd database of the mended RTL to the same floors.
+     - ``tests/hold_margins.py`` in ``make signoff-capture`` and ``make
+       signoff-eco`` (planned on the new layout)
 
 Defects of release 1.1
 ----------------------

@@ -396,9 +396,11 @@ clear, which installs before it only the fills received before the last of them.
 Ports, pins, pin order, outline and the mode constraints (but for the reason of
 the shift mode's crossing waivers) stay as in release 1.1,
 so run 43's databases are drop-ins for 1.1's. Its netlist, scan chain order,
-clock arrivals and hold margins are new. The figures in the sections above are
-release 1.1's and stay the ones to use until run 43's kit-update ECO'd database
-is signed off.
+clock arrivals and hold margins are new. ``scan_en`` enters through one
+``BUFx2_ASAP7_75t_R`` beside its pin, as every other input does, put in on the
+routed database (run 44), so the pin's load is that buffer's input. The figures
+in the sections above are release 1.1's and stay the ones to use until the
+kit-update ECO'd database of the new layout is signed off.
 
 Changes from release 1.0
 ------------------------

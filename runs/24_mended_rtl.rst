@@ -208,28 +208,146 @@ folder while the recipe went on:
      - 2.23%
 
 The mean ``clk`` arrival is 13.6 ps (SS) and 6.9 ps (FF) earlier than 1.1's
-closed database. ``make signoff-eco`` holds the ECO'd database to release 1.0's
-arrival within 5 ps (329.7 ps at SS) and to 1.0's interface floors (line-tag
-port 16.81 ps). In release 1.1 the ECO added about 11 ps of arrival to the
-closed one, so run 43's ECO'd database can be expected to miss the arrival
-floor. That has not been measured yet.
+closed database. In release 1.1 the ECO added about 11 ps of arrival to the
+closed one (runs 28 and 31), so run 43's ECO'd database can be expected to miss
+an arrival floor of release 1.0's or 1.1's (329.7 and 328.4 ps at SS, within
+5 ps). That has not been measured.
 
-Kit-update ECO
---------------
+Run 43's kit-update ECO
+-----------------------
 
 The ECO started at 03:51 UTC and its route at about 04:00, on its 14 threads.
-It had not ended when this record was written, so no figure of the ECO'd
-database is given here.
+The route was in its second pass at 05:02 when the session ended and stopped
+it, so no ECO'd database of run 43 was written.
+
+Input buffers on the routed design (run 44)
+-------------------------------------------
+
+Run 44 is ``make signoff`` at 3c038ff on run 43's build folder. The commit adds
+a stage after the setup ECO (``make ports``, flow/port_buffers.tcl), which
+puts one ``BUFx2_ASAP7_75t_R`` between each signal input that meets logic
+directly and all of that input's loads, legalizes it alone, routes the changed
+nets and fails unless every signal input then drives one buffer. The setup ECO
+now writes ``5_2_route_setup.odb``, which the stage reads. The stamps of every
+stage up to the setup ECO read "unchanged", so the databases before the new
+stage are run 43's.
+
+Before the insertion the stage listed one port, ``scan_en``, the item that
+failed run 43's sign-off. It put ``port_buffer_scan_en13147`` at (9.450,
+1.080) um, beside ``hold11755``, and no other cell moved. A first trial that
+routed only the two changed nets was stopped in the router's first pass with 719
+violations at 50%: each ruled clock net read back from the database is checked
+at its rule's spacing where the router had tapered it (run record 18), as in the
+kit update's route. The stage therefore routes through the kit update's steps,
+now shared in flow/reroute.tcl: it took the wires off 8 nets with a stale pin
+contact and 327 nets with a non-default rule, and routed 337 nets around the
+rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations
+     - 3,832
+     - 644
+     - 424
+     - 33
+     - 1
+     - 0
+   * - minutes
+     - 44.3
+     - 60.7
+     - 22.7
+     - 20.1
+     - 16.8
+     - 9.7
+
+The router took 2 h 54 min 17 s (peak 27.6 GB, 12 threads) and the stage
+3 h 4 min 29 s, from 06:06:29 to 09:10:58 UTC. The violations after the first
+pass were metal spacings between the replay queue's ruled clock nets and signal
+nets on M3 and M6. Fill and the final report ended at 09:16:29.
+
+The closed sign-off then ran on 4 jobs beside the kit-update ECO. Its first
+groups gave:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 356 s
+           fail pending/port_buffers: nothing fails under the pending row tcu:electrical:port_buffers: remove the row
+   FAIL  slack        32 of 36 items passed, 363 s
+           fail hold/func/FF: -0.03389 ns (at least 0), u_replay_queue.write_request_q[0][0]$_DFF_P_/QN to u_replay_queue.g_entry[8].entry[0]$_DFF_P_/D; 20 of 13643 endpoints miss, by 0.1161 ns in all
+
+The same path missed hold at TT by 17.6 ps, and the shift mode gave the same
+misses. The port buffer item passed. On the capture side of the worst path,
+``clkbuf_leaf_3_clk`` arrives 65.3 ps after its driver and the replay queue's
+gated clock adds 60.2 ps more on one trunk net. The trunk net that feeds
+``clkbuf_leaf_3_clk`` (``clknet_1_0__leaf_clk``) had 143.59 um of wire in the
+closed route (M4 48.00, M5 53.14, M6 41.14 um) and 187.93 um after the stage
+(M4 22.61, M5 55.60, M6 71.62, M7 37.07 um): routed again around the existing
+wires, the trunks took detours. In release 1.1 the kit update's route, which
+routes the same nets again, moved the mean ``clk`` arrival at the port registers
+by 11.1 ps at SS (runs 28 and 31), which fits the same cause. The sign-off and
+the ECO were stopped at 09:35 UTC, with gatesim, drc, mutants and the ECO's
+route not ended.
+
+Ruled nets kept (run 45)
+------------------------
+
+Every non-default rule of the tree (``TCU_CLOCK_TRUNK`` and the clock stage's
+``CTS_NDR_*``) keeps the default width on every layer and doubles the spacing,
+so a ruled net's wire is legal under the default rule. From d5f1352,
+flow/reroute.tcl lifts the rules of the routed ruled nets while the router runs,
+gives them back after it, and lists each ruled net whose wire the router
+changed. The kit update's route takes the same procedure. Run 45 is ``make
+final`` at d5f1352 on the same build folder, which runs the input buffer stage
+again from the setup ECO's database. It lifted the rules of 327 nets, took the
+wires off the same 8 nets with a stale pin contact, and routed 10 nets. The
+router began its first pass at 09:40 UTC and had 727 violations at 30% of it,
+about as many as the first trial, which had routed the two changed nets alone
+and kept the rules (719 at 50%). The ruled nets' tapers are therefore not the
+main source of the first pass's violations.
+
+The router's own check on the setup ECO's database, which the closed route left
+clean and the sign-off's DRC passed in run 43, finds violations where nothing has
+been changed. ``drt::check_drc`` over the replay queue from (15, 40) to (45,
+80) um of ``5_2_route_setup.odb``, on 2 threads:
+
+.. code-block:: text
+
+   47 Lef58EolKeepOut
+   12 Corner Spacing
+   12 Metal Spacing (most between shapes of one net)
+    6 Lef58SpacingEndOfLine
+    4 Min Width
+
+That box holds 3% of the core, so a route that reads the routed design back
+starts from a few thousand violations that are the router's reading of its own
+wires. This fits the 3,832 violations after run 44's first pass and the long
+passes of every kit-update route. What the read loses was not found.
 
 Not run or not checked
 ----------------------
 
-- The recipe's scripts after the closed sign-off passed: ``targets: 4 passed,
-  0 failed``, ``scan_shift: 9 passed, 0 failed`` (784 to 785 flops on each
-  ``clk`` chain and 96 on the ``pclk`` chain, 6,375 in all, two more than 1.1
-  for the new fill count), ``four_state: PASS`` and ``hold_margins: PASS``,
+- In run 43 the recipe's scripts after the closed sign-off passed: ``targets: 4
+  passed, 0 failed``, ``scan_shift: 9 passed, 0 failed`` (784 to 785 flops on
+  each ``clk`` chain and 96 on the ``pclk`` chain, 6,375 in all, two more than
+  1.1 for the new fill count), ``four_state: PASS`` and ``hold_margins: PASS``,
   which for the closed database applies no floor. ``make signoff-closed``
-  therefore ended with an error on the sign-off's verdict alone.
-- No CI run was made after 06e8058. Later commits change documents, run records
-  and signoff/pending only.
-- The cause of the longer route passes was not looked for.
+  therefore ended with an error on the sign-off's verdict alone. Run 44's
+  sign-off was stopped before those scripts ran.
+- CI (``.ci/run`` in a clean clone with an empty HOME) passed at 3c038ff in
+  1,389 s, beside run 44's route: lock not applicable outside the project's
+  checkout, design 14, bench 16, coverage 3, mutants 2 (survivors 7, 18 and
+  103, as before), four-state PASS on both RTL copies, and the capture copy's
+  design and bench. d5f1352 changes flow/reroute.tcl only, which CI does not
+  run.
+- The cause of the longer route passes, and what the router's read of a routed
+  database loses, were not found.
+- The kit-update ECO has not been run on a database with the input buffers, so
+  the hold floors of release 1.1 have not been measured on the mended RTL.

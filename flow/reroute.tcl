@@ -20,27 +20,29 @@ proc reroute_open_nets {block stem} {
   }
   puts "reroute: wires taken off [llength $stale] nets with a stale pin contact"
 
-  # Lift the non-default rules of routed nets for the route
-  # The router narrows a ruled net to the default width and spacing where it
-  # meets a pin. That taper is not written to the database, so a wire read back
-  # is checked at the rule's spacing along its whole length, and each kept
-  # contact of a clock trunk beside a supply rail or a signal wire reads as a
-  # spacing violation (run records 18 and 24). Routed again from the start around
-  # the existing wires, the trunks take detours: in run 44 clknet_1_0__leaf_clk
-  # grew from 143.6 to 187.9 um and 20 replay queue flops missed hold at FF. Every
-  # rule of the tree keeps the default width and doubles the spacing, so the kept
-  # wires are legal under the default rule. The rules are lifted while the router
-  # runs and given back after it, and a ruled net whose wire the router changed
-  # is listed.
-  set lifted {}
+  # Take the wires off the nets with a non-default rule
+  # The router narrows such a net to the default width and spacing where it meets
+  # a pin. That taper is not written to the database, so a wire read back is
+  # checked at the rule's spacing along its whole length, and each kept contact of
+  # a clock trunk or root net beside a supply rail reads as a spacing violation:
+  # 1,165 of the 3,822 violations after the second pass of run 29, unchanged in
+  # its third. Routed again from the start, under the same rule and on the clock
+  # layers that the database holds, each net is tapered as in the closed flow.
+  # The clock tree's cells and sinks are unchanged, but a trunk routed again
+  # around the existing wires can take a detour: in run 44 clknet_1_0__leaf_clk
+  # grew from 143.6 to 187.9 um and 20 replay queue flops missed hold at FF.
+  # Keeping the wires with the rules lifted during the route does not help: the
+  # router still checks them at the rule's spacing, and 1,763 of the 1,765
+  # violations after the second pass of run 45 are on clock nets, 1,076 of them
+  # against a supply rail on M1 or M2.
+  set ruled 0
   foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
-      lappend lifted [list $net $rule [wire_contacts [$net getWire]]]
-      $net setNonDefaultRule NULL
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr ruled
     }
   }
-  puts "reroute: rules lifted from [llength $lifted] routed nets"
+  puts "reroute: wires taken off $ruled nets with a non-default rule"
 
   # Count the nets left to route
   set open_nets 0
@@ -58,16 +60,4 @@ proc reroute_open_nets {block stem} {
   # Route the open nets around the existing wires
   detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/${stem}_maze.log -drc_report_iter_step 1 -verbose 1
-
-  # Give the rules back, and list the ruled nets that the router changed
-  set changed 0
-  foreach item $lifted {
-    lassign $item net rule contacts
-    $net setNonDefaultRule $rule
-    if {[$net getWire] eq "NULL" || [wire_contacts [$net getWire]] ne $contacts} {
-      puts "reroute: [$net getName] was routed again under the default rule"
-      incr changed
-    }
-  }
-  puts "reroute: rules given back to [llength $lifted] nets, $changed of them routed again"
 }

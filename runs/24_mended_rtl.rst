@@ -301,10 +301,10 @@ Ruled nets kept (run 45)
 
 Every non-default rule of the tree (``TCU_CLOCK_TRUNK`` and the clock stage's
 ``CTS_NDR_*``) keeps the default width on every layer and doubles the spacing,
-so a ruled net's wire is legal under the default rule. From d5f1352,
-flow/reroute.tcl lifts the rules of the routed ruled nets while the router runs,
-gives them back after it, and lists each ruled net whose wire the router
-changed. The kit update's route takes the same procedure. Run 45 is ``make
+so a ruled net's wire is legal under the default rule. At d5f1352,
+flow/reroute.tcl lifted the rules of the routed ruled nets while the router ran,
+to give them back after it and list each ruled net whose wire the router
+changed, and the kit update's route took the same procedure. Run 45 is ``make
 final`` at d5f1352 on the same build folder, which runs the input buffer stage
 again from the setup ECO's database. It lifted the rules of 327 nets, took the
 wires off the same 8 nets with a stale pin contact, and routed 10 nets. The
@@ -331,6 +331,21 @@ starts from a few thousand violations that are the router's reading of its own
 wires. This fits the 3,832 violations after run 44's first pass and the long
 passes of every kit-update route. What the read loses was not found.
 
+Run 45's first pass ended at 10:19 UTC with 1,781 violations after 38.9 min,
+and its second at 11:00 with 1,765 after 40.5 min. Of those 1,765, 1,763 are
+metal spacings on a clock net, on M1 (897) and M2 (866); 1,076 are against VDD
+or VSS and 487 are between shapes of one net. The router still checks the kept
+wires at the rule's spacing with the net's rule lifted, so the run could not
+converge and was stopped at 11:01 UTC. flow/reroute.tcl takes the ruled nets'
+wires off again, as at 3c038ff, so that the kit update's route is the one that
+converged in release 1.1, and run 45 left no database.
+
+The input buffer fault comes from the clock stage's hold repair, and every
+route on the routed design costs hours and moves the clock trunks. The fix that
+this points to is at the source: a buffer at each such input after the hold
+repair of flow/cts_post.tcl, which runs the route again. That has not been
+made or run.
+
 Not run or not checked
 ----------------------
 
@@ -345,8 +360,8 @@ Not run or not checked
   1,389 s, beside run 44's route: lock not applicable outside the project's
   checkout, design 14, bench 16, coverage 3, mutants 2 (survivors 7, 18 and
   103, as before), four-state PASS on both RTL copies, and the capture copy's
-  design and bench. d5f1352 changes flow/reroute.tcl only, which CI does not
-  run.
+  design and bench. Later commits change flow/reroute.tcl, which CI does not
+  run, documents and run records.
 - The cause of the longer route passes, and what the router's read of a routed
   database loses, were not found.
 - The kit-update ECO has not been run on a database with the input buffers, so

@@ -43,4 +43,4 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 42,insertion with a 1 um halo around every cell on a ruled clock net and the area's wires kept (scratch variant; 4 threads),insertion (806 cells added; 21 hold buffers; setup +20.4 ps and hold +8.5 ps after repair; 0 new cells within the halo of 1142 ruled cells); global-route probe 27129 nets with no overflow after ten extra rounds and 294505 um of wire; not detail-routed,,,,0,,,23_ruled_clusters.rst
 43,make signoff at 95bb49e on an empty build folder (mended RTL); sign-offs at b911a9a,closed 6_final and GDS; detailed route clean after 8 passes in 3 h 50 min (24142 / 4790 / 3772 / 130 / 8 / 1 / 1 / 0); closed sign-off FAIL on electrical port_buffers (scan_en) with 27 checks passed; kit-update ECO route still running when recorded,0.0152,0.0,0.0067,0,0,15444.1,24_mended_rtl.rst
 44,make signoff at 3c038ff on run 43's build folder (input buffer stage after the setup ECO; 8 stale-contact nets and 327 ruled clock nets routed again),scan_en buffered; 337 nets routed clean after 6 passes in 2 h 54 min (3832 / 644 / 424 / 33 / 1 / 0); closed sign-off stopped after port buffers passed and hold missed by 33.9 ps at FF on 20 replay queue flops (trunk detours); kit-update ECO stopped in its route,,,-0.0339,0,0,,24_mended_rtl.rst
-45,make final at d5f1352 on the same build folder (input buffer stage with the ruled nets' wires kept and their rules lifted during the route),10 nets routed; first pass at 727 violations at 30%; still routing when recorded,,,,,,,24_mended_rtl.rst
+45,make final at d5f1352 on the same build folder (input buffer stage with the ruled nets' wires kept and their rules lifted during the route),10 nets routed; 1781 violations after the first pass and 1765 after the second (1763 on clock nets against rails or themselves); stopped; no database,,,,,1765,,24_mended_rtl.rst

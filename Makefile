@@ -79,7 +79,7 @@ $(STAMPS)/scan.hash: $(STAMPS)/place.done FORCE
 	@$(STAMP) $@ $(STAMPS)/place.hash "Scan" flow/scan_stitch.tcl flow/tcu_flow.sdc constraints/tcu_func.sdc
 
 $(STAMPS)/cts.hash: $(STAMPS)/scan.done FORCE
-	@STAMP_EXTRA="$(CTS_STEPS) $(BACK_CORES)" $(STAMP) $@ $(STAMPS)/scan.hash "Clock" flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl
+	@STAMP_EXTRA="$(CTS_STEPS) $(BACK_CORES)" $(STAMP) $@ $(STAMPS)/scan.hash "Clock" flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl flow/input_buffers.tcl
 
 $(STAMPS)/grt.hash: $(STAMPS)/cts.done FORCE
 	@STAMP_EXTRA="$(GRT_STEPS) $(BACK_CORES)" $(STAMP) $@ $(STAMPS)/cts.hash "Global" flow/clock_ndr.tcl
@@ -91,7 +91,7 @@ $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	@STAMP_EXTRA="$(BACK_CORES)" $(STAMP) $@ $(STAMPS)/route.hash "" flow/views/extract.tcl flow/eco_setup.tcl flow/tcu_flow.sdc constraints/tcu_func.sdc
 
 $(STAMPS)/ports.hash: $(STAMPS)/eco.done FORCE
-	@STAMP_EXTRA="$(BACK_CORES)" $(STAMP) $@ $(STAMPS)/eco.hash "" flow/port_buffers.tcl flow/reroute.tcl flow/eco/stale_contacts.tcl
+	@STAMP_EXTRA="$(BACK_CORES)" $(STAMP) $@ $(STAMPS)/eco.hash "" flow/port_buffers.tcl flow/input_buffers.tcl flow/reroute.tcl flow/eco/stale_contacts.tcl
 
 $(STAMPS)/final.hash: $(STAMPS)/ports.done FORCE
 	@STAMP_EXTRA="$(FINAL_STEPS)" $(STAMP) $@ $(STAMPS)/ports.hash "Final" flow/final_pre.tcl

@@ -205,6 +205,18 @@ foreach net $leaf_hops {
   $net setDoNotTouch 1
 }
 puts "cts_post: [llength $leaf_hops] scan hops within one leaf left without a hold buffer"
+
+# Buffer each input that hold repair left meeting logic
+# A hold buffer put on an input's net for some of its loads leaves the others on
+# the port (scan_en in run 43). One buffer beside the pin takes all of them.
+source [file join [file dirname [info script]] input_buffers.tcl]
+set ports [unbuffered_ports $block]
+puts "cts_post: [llength $ports] inputs meet logic with no buffer: [lmap p $ports {$p getName}]"
+buffer_inputs $block $ports
+set ports [unbuffered_ports $block]
+if {[llength $ports] > 0} {
+  utl::error FLW 144 "cts_post: [lmap p $ports {$p getName}] still meet logic with no buffer"
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

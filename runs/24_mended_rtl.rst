@@ -341,10 +341,22 @@ wires off again, as at 3c038ff, so that the kit update's route is the one that
 converged in release 1.1, and run 45 left no database.
 
 The input buffer fault comes from the clock stage's hold repair, and every
-route on the routed design costs hours and moves the clock trunks. The fix that
-this points to is at the source: a buffer at each such input after the hold
-repair of flow/cts_post.tcl, which runs the route again. That has not been
-made or run.
+route on the routed design costs hours and moves the clock trunks, so the fix
+is made at the source (e06aa83): flow/cts_post.tcl ends by putting one buffer at
+each input that its hold repair left meeting logic, with the procedures of
+flow/input_buffers.tcl, which the routed-design stage shares. That stage writes
+a design that needs no buffer unchanged, without a route.
+
+Clock stage with the input buffers (run 46)
+-------------------------------------------
+
+``make cts`` at the content of e06aa83, on the same build folder, ended at
+11:06:34 UTC. The clock stage listed ``scan_en`` alone, put
+``port_buffer_scan_en13032`` between it and its four loads, and ended with a
+worst hold slack of +14.42 ps and worst setup slack of +18.26 ps by its own
+estimate. Run 46 is ``make signoff`` at e06aa83 on that build, started at 11:09
+UTC; its stamps read "unchanged" up to the clock stage and the global route
+began. The route had not ended when this record was written.
 
 Not run or not checked
 ----------------------

@@ -372,8 +372,8 @@ Not run or not checked
   1,389 s, beside run 44's route: lock not applicable outside the project's
   checkout, design 14, bench 16, coverage 3, mutants 2 (survivors 7, 18 and
   103, as before), four-state PASS on both RTL copies, and the capture copy's
-  design and bench. Later commits change flow/reroute.tcl, which CI does not
-  run, documents and run records.
+  design and bench. CI passed again at d608204 in 1,306 s, beside run 46's
+  route, with the same results.
 - The cause of the longer route passes, and what the router's read of a routed
   database loses, were not found.
 - The kit-update ECO has not been run on a database with the input buffers, so

@@ -49,8 +49,9 @@ Findings
        checks a cycle, because three reads and a row write a cycle need every
        bank in every cycle. A store's row write therefore counts as a use of
        its bank. (Section Sizes and margins.)
-     - test=forwarding, test=workload with the free bank following the stores.
-       No test or run covers the free bank at random.
+     - test=forwarding; test=workload, whose stores merge into one row of
+       bank 2 and one of bank 3, each bank free every fourth cycle. No test or
+       run covers stores to new rows, nor the free bank at random.
    * - DR-3
      - Store S to line L is accepted in cycle 0 and waits in the replay queue
        behind a miss, or is still in stage 2. An evict of L accepted in cycle 2

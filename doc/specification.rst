@@ -631,14 +631,21 @@ Replay queue
 
 Pending-store buffer
     The four tag banks are single-port, and a store's row drains only in a cycle
-    in which no check or line operation uses its bank. Three checks a cycle hold when each store's
-    row finds its bank free within a few cycles, as with stores that merge into
-    few rows or a free bank that follows the stores. With a store every cycle to
-    a new row and the free bank at random, throughput falls below three checks a
-    cycle, by an amount that no recorded run has measured. Three reads and one
-    row write a cycle need all four banks in every cycle, so a cycle whose free
-    bank holds no armed row loses that drain for good, and the rule that holds a
-    store at issue keeps only a few rows armed. Throughput without bank conflict
+    in which no check or line operation uses its bank. Three checks a cycle hold
+    while no entry needs an urgent drain and no store is held at issue for want
+    of a free entry. A row is armed only when its store leaves stage 5, so a free
+    bank before then is of no use to it, and a drained entry stays in use for
+    four more cycles. With a store in every cycle, two patterns keep the rate:
+    each store goes to a new row and the free tag bank follows it by five or six
+    cycles, so that each row drains about a cycle after it is armed; or, as in
+    test=workload, the stores merge into one row in each of two banks and each
+    of those banks is free every fourth cycle. Other patterns fall below three
+    checks a cycle, by amounts that no recorded run has measured. Stores that
+    merge into a few rows on a random free bank now and then keep a row armed
+    to the 16-cycle limit, and its urgent drain cuts a group; stores to new rows
+    on a random free bank fill the buffer. Three reads and one row write a cycle
+    need all four banks in every cycle, so a cycle whose free bank holds no
+    armed row loses that drain for good. Throughput without bank conflict
     therefore counts a store's row write as a use of its bank. Eight entries
     leave room for the four stores in flight and for bursts to one bank.
 

@@ -287,7 +287,7 @@ Release 1.2 registers
 Release 1.2 is to add three fault capture registers in the ``clk`` domain
 (FAULT_TAGS at 0x030, FAULT_CHECK at 0x034, FAULT_WORD at 0x038), described in
 the Tag check unit interface, section Fault capture registers. The database of
-run 43 does not hold them, so software that probes 0x030 to 0x038 gets
+run 47 does not hold them, so software that probes 0x030 to 0x038 gets
 ``apb_pslverr``, as for any unmapped address. No port, pin or pin order is to
 change, and the capture is to keep the hold figures at every interface and the
 mean clock arrival within 5 ps of the database that it is taken on.
@@ -384,10 +384,10 @@ applicable. Plan your own antenna check of the block at the chip level.
 The supply feed is the same as the closed database's: five points 4 um apart
 along the M9 strap under each bump's 16 um pad, 12 bumps a rail.
 
-Changes in run 43
------------------
+Changes in the mended layout
+----------------------------
 
-Run 43 lays the block out again from RTL that mends two faults of release 1.1,
+Runs 43 and 47 lay the block out again from RTL that mends two faults of release 1.1,
 described in the Tag check unit design review, section Defects of release 1.1.
 At the pins you see two changes. A core reset that meets an APB access leaves it
 the response that the ``clk`` side served, or ``apb_pslverr``, and never a cleared
@@ -395,12 +395,19 @@ response. FLUSH writes that wait for a running clear are carried out as one
 clear, which installs before it only the fills received before the last of them.
 Ports, pins, pin order, outline and the mode constraints (but for the reason of
 the shift mode's crossing waivers) stay as in release 1.1,
-so run 43's databases are drop-ins for 1.1's. Its netlist, scan chain order,
-clock arrivals and hold margins are new. ``scan_en`` enters through one
-``BUFx2_ASAP7_75t_R`` beside its pin, as every other input does, put in on the
-routed database (run 44), so the pin's load is that buffer's input. The figures
-in the sections above are release 1.1's and stay the ones to use until the
-kit-update ECO'd database of the new layout is signed off.
+so their databases are drop-ins for 1.1's. Run 47's closed database is signed
+off; its netlist, scan chain order, clock arrivals and hold margins are new.
+``scan_en`` enters through one ``BUFx2_ASAP7_75t_R`` beside its pin, as every
+other input does, put in by the clock stage, so the pin's load is that buffer's
+input. Run 47's closed database gives these hold slacks at FF in the functional
+mode: request lanes 21.93 ps, line-tag port 16.05 ps, policy link 25.90 ps,
+APB 23.68 ps, scan inputs 28.82 ps; and a mean ``clk`` arrival at the port
+registers of 304.3, 222.3 and 176.8 ps at SS, TT and FF (``pclk`` 86.9, 63.0
+and 49.7 ps). The line-tag and policy link slacks are below release 1.1's and
+the ``clk`` arrival is 24.1 ps earlier at SS, so a top built on 1.1's figures
+does not hold for this database. The figures in the sections above are release
+1.1's and stay the ones to use until the kit-update ECO'd database of the new
+layout is signed off.
 
 Changes from release 1.0
 ------------------------

@@ -356,7 +356,8 @@ Clock stage with the input buffers (run 46)
 worst hold slack of +14.42 ps and worst setup slack of +18.26 ps by its own
 estimate. Run 46 is ``make signoff`` at e06aa83 on that build, started at 11:09
 UTC; its stamps read "unchanged" up to the clock stage and the global route
-began. The route had not ended when this record was written.
+began. Run 46 and run 47, which routed that design and signed it off, are in
+run record 25.
 
 Not run or not checked
 ----------------------
@@ -376,5 +377,6 @@ Not run or not checked
   route, with the same results.
 - The cause of the longer route passes, and what the router's read of a routed
   database loses, were not found.
-- The kit-update ECO has not been run on a database with the input buffers, so
-  the hold floors of release 1.1 have not been measured on the mended RTL.
+- The kit-update ECO has not been run to its end on a database with the input
+  buffers, so the hold floors of release 1.1 have not been measured on the
+  mended RTL.

@@ -44,4 +44,5 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 43,make signoff at 95bb49e on an empty build folder (mended RTL); sign-offs at b911a9a,closed 6_final and GDS; detailed route clean after 8 passes in 3 h 50 min (24142 / 4790 / 3772 / 130 / 8 / 1 / 1 / 0); closed sign-off FAIL on electrical port_buffers (scan_en) with 27 checks passed; kit-update ECO route still running when recorded,0.0152,0.0,0.0067,0,0,15444.1,24_mended_rtl.rst
 44,make signoff at 3c038ff on run 43's build folder (input buffer stage after the setup ECO; 8 stale-contact nets and 327 ruled clock nets routed again),scan_en buffered; 337 nets routed clean after 6 passes in 2 h 54 min (3832 / 644 / 424 / 33 / 1 / 0); closed sign-off stopped after port buffers passed and hold missed by 33.9 ps at FF on 20 replay queue flops (trunk detours); kit-update ECO stopped in its route,,,-0.0339,0,0,,24_mended_rtl.rst
 45,make final at d5f1352 on the same build folder (input buffer stage with the ruled nets' wires kept and their rules lifted during the route),10 nets routed; 1781 violations after the first pass and 1765 after the second (1763 on clock nets against rails or themselves); stopped; no database,,,,,1765,,24_mended_rtl.rst
-46,make signoff at e06aa83 on the same build folder (clock stage buffers scan_en after its hold repair; the route runs again),clock stage: scan_en buffered; worst hold +14.42 ps and setup +18.26 ps by the stage's estimate; global and detailed route running when recorded,,,,,,,24_mended_rtl.rst
+46,make signoff at e06aa83 on the same build folder (clock stage buffers scan_en after its hold repair; the route runs again),clock stage: scan_en buffered; worst hold +14.42 ps and setup +18.26 ps by the stage's estimate; global route with no overflow; detailed route stopped by the end of the session in its first pass; no routed database,,,,0,,,25_closed_signoff.rst
+47,make signoff at 94119fc (flow of e06aa83) on the same build folder from run 46's global route; closed sign-off again at b137cde,closed 6_final and GDS; detailed route clean after 6 passes in 3 h 49 min (23822 / 4812 / 3875 / 156 / 17 / 0); setup ECO swapped nothing; input buffer stage found no port to buffer; closed SIGNOFF PASS (28 checks) and its scripts passed; kit-update ECO stopped in its first route pass,0.0145,0.0,0.0076,0,0,15444.1,25_closed_signoff.rst

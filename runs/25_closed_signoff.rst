@@ -143,6 +143,15 @@ below 1.1's 328.4 ps. In release 1.1 the ECO moved the arrival by about 11 ps
 (runs 28 and 31), so the ECO'd database of run 47 can be expected to miss the
 arrival floor. That has not been measured.
 
+CI
+--
+
+``.ci/run`` in a clean clone of fb27976 with an empty HOME passed in 1,035 s,
+with no other run on the machine: lock not applicable outside the project's
+checkout, design 14, bench 16, coverage 3 and mutants 2 on the bench's patched
+copy, the capture copy's design and bench, four-state PASS on both RTL copies,
+and the flow checks to placement.
+
 Not run or not checked
 ----------------------
 

@@ -286,8 +286,8 @@ Release 1.2 registers
 
 Release 1.2 is to add three fault capture registers in the ``clk`` domain
 (FAULT_TAGS at 0x030, FAULT_CHECK at 0x034, FAULT_WORD at 0x038), described in
-the Tag check unit interface, section Fault capture registers. The database of
-run 47 does not hold them, so software that probes 0x030 to 0x038 gets
+the Tag check unit interface, section Fault capture registers. The databases of
+runs 47 and 48 do not hold them, so software that probes 0x030 to 0x038 gets
 ``apb_pslverr``, as for any unmapped address. No port, pin or pin order is to
 change, and the capture is to keep the hold figures at every interface and the
 mean clock arrival within 5 ps of the database that it is taken on.
@@ -387,7 +387,7 @@ along the M9 strap under each bump's 16 um pad, 12 bumps a rail.
 Changes in the mended layout
 ----------------------------
 
-Runs 43 and 47 lay the block out again from RTL that mends two faults of release 1.1,
+Runs 43, 47 and 48 lay the block out again from RTL that mends two faults of release 1.1,
 described in the Tag check unit design review, section Defects of release 1.1.
 At the pins you see two changes. A core reset that meets an APB access leaves it
 the response that the ``clk`` side served, or ``apb_pslverr``, and never a cleared
@@ -395,19 +395,61 @@ response. FLUSH writes that wait for a running clear are carried out as one
 clear, which installs before it only the fills received before the last of them.
 Ports, pins, pin order, outline and the mode constraints (but for the reason of
 the shift mode's crossing waivers) stay as in release 1.1,
-so their databases are drop-ins for 1.1's. Run 47's closed database is signed
+so their databases fit 1.1's place and wiring. Run 47's closed database is signed
 off; its netlist, scan chain order, clock arrivals and hold margins are new.
 ``scan_en`` enters through one ``BUFx2_ASAP7_75t_R`` beside its pin, as every
 other input does, put in by the clock stage, so the pin's load is that buffer's
-input. Run 47's closed database gives these hold slacks at FF in the functional
-mode: request lanes 21.93 ps, line-tag port 16.05 ps, policy link 25.90 ps,
-APB 23.68 ps, scan inputs 28.82 ps; and a mean ``clk`` arrival at the port
-registers of 304.3, 222.3 and 176.8 ps at SS, TT and FF (``pclk`` 86.9, 63.0
-and 49.7 ps). The line-tag and policy link slacks are below release 1.1's and
-the ``clk`` arrival is 24.1 ps earlier at SS, so a top built on 1.1's figures
-does not hold for this database. The figures in the sections above are release
-1.1's and stay the ones to use until the kit-update ECO'd database of the new
-layout is signed off.
+input. The ECO'd database of this layout (run 48) gives SIGNOFF PASS. It gives
+these hold slacks at FF in the functional mode, beside run 47's closed
+database and release 1.1's ECO'd one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - inputs or clock
+     - ECO'd, run 48
+     - closed, run 47
+     - ECO'd 1.1
+   * - request lanes (``req*``)
+     - 22.26 ps
+     - 21.93 ps
+     - 21.12 ps
+   * - line-tag port (``line_*``)
+     - 15.23 ps
+     - 16.05 ps
+     - 17.80 ps
+   * - policy link (``pol_*``)
+     - 26.52 ps
+     - 25.90 ps
+     - 28.39 ps
+   * - APB (``apb_*``)
+     - 23.64 ps
+     - 23.68 ps
+     - 23.12 ps
+   * - scan inputs (``scan_in*``, ``scan_apb_in``)
+     - 25.92 ps
+     - 28.82 ps
+     - 25.59 ps
+   * - inside the block, both modes
+     - 7.01 ps
+     - 7.59 ps
+     - 10.82 ps
+   * - mean ``clk`` arrival at the port registers, SS / TT / FF
+     - 316.0 / 230.3 / 183.3 ps
+     - 304.3 / 222.3 / 176.8 ps
+     - 328.4 / 239.3 / 189.3 ps
+   * - mean ``pclk`` arrival at the port registers, SS / TT / FF
+     - 89.7 / 64.7 / 51.0 ps
+     - 86.9 / 63.0 / 49.7 ps
+     - 87.8 / 63.4 / 49.8 ps
+
+The line-tag and policy link slacks are below release 1.1's, and the ``clk``
+arrival is 12.4 ps (SS) to 6.0 ps (FF) earlier, so a top built on 1.1's figures
+does not hold for this database. Time the top again with the ECO'd database's
+views (``make views``, ``build/views_eco``) and its SPEF before placing it. The
+figures in the sections above are release 1.1's; for this database use the
+ones in this table.
 
 Changes from release 1.0
 ------------------------

@@ -172,6 +172,15 @@ clock-to-output arcs. The views were not compared with release 1.1's.
 parasitics, counted 2,788 hold buffers in 2,055 chains (release 1.1's closed
 database: 3,324). It was not run on the ECO'd database.
 
+CI
+--
+
+``.ci/run`` in a clean clone of fa1b030 with an empty HOME passed: design 14,
+bench 16, coverage 3 and mutants 2 on the bench's patched copy, the capture
+copy's design and bench, four-state PASS on both RTL copies, and the flow
+checks to placement. It ran from 23:48 to 00:05 UTC, about 1,050 s, with
+``make hold-report`` (4 threads) beside it until 23:51.
+
 Not run or not checked
 ----------------------
 

@@ -48,7 +48,7 @@ Either reset can be asserted alone. Asserting ``rst_n`` drops all checks in the
 block without a result, clears the policy link credits and the rules, and resets
 CTRL and the counters. After it, note the following:
 
-- No port except ``pol_miss_credit`` accepts a transfer until the 256-cycle
+- The request lanes and the line-tag port accept no transfer until the 256-cycle
   clear of the rule cache has ended. Wait for ``reqN_ready``,
   ``line_fill_ready`` and ``line_evict_ready``.
 - The tag SRAMs keep their contents, but pending stores that had not drained are
@@ -247,8 +247,8 @@ Policy link
 Both ends of the link reset with ``rst_n`` and start with no credits. Seen from
 the handler, the protocol runs as follows:
 
-1. Wait for the block's first fill credit, which comes after the clear. No port
-   except ``pol_miss_credit`` takes a transfer before then.
+1. Wait for the block's first fill credit, which comes after the clear, before
+   you send a fill.
 2. Give miss credits with one-cycle pulses on ``pol_miss_credit``, one for each
    miss message that you can take. The block keeps at most 15. It counts
    credits given during the clear, but loses those given while the ``clk``
@@ -261,7 +261,7 @@ the handler, the protocol runs as follows:
    install of another key, does not answer it.
 5. Send a fill only while you hold a fill credit. The block returns two credits
    after the clear and then one for each fill that it has installed, removed or
-   ignored. A fill sent without a credit is dropped.
+   ignored. A fill that finds both fill buffer entries full is dropped.
 
 You can send installs that answer no miss, and removes, at any time that you
 hold a credit. Fills are applied in arrival order. You can receive a miss for a

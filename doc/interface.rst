@@ -808,6 +808,11 @@ Rule fills, misses and flushes
      - Ignored. Its credit is returned.
    * - A fill that arrives with no free fill buffer entry.
      - Dropped. This is a protocol error of the handler.
+   * - A fill sent during the clear that follows a ``clk`` reset, before the
+       first fill credit.
+     - Forbidden, since the handler holds no credit. The block keeps it if a
+       fill buffer entry is free, applies it once the clear has ended and
+       returns a credit for it besides the two initial ones.
    * - A check of a key whose install has arrived but is not yet written.
      - The order is free. The check hits if it reads its set after the write,
        and otherwise misses and, if no miss is outstanding, sends a miss for

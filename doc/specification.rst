@@ -542,8 +542,8 @@ A reset of the ``clk`` domain alone (``rst_n``):
   operations and an evict reply not yet taken, and returns no result for them,
 - clears the link credits, so the handler must give its miss credits again,
 - resets CTRL and the counters, and clears the rule cache in the 256 cycles after
-  the reset (no port accepts a transfer until the clear has ended, but miss
-  credits given during the clear are counted),
+  the reset (the request lanes and the line-tag port accept no transfer until
+  the clear has ended, and miss credits given during the clear are counted),
 - leaves the tag SRAMs' contents as they were. The L1 must refill every line that
   it keeps before checking it.
 

@@ -52,7 +52,7 @@ CAPTURE_FLOW = $(ORFS) NUM_CORES=$(CAPTURE_CORES) FLOW_VARIANT=capture TCU_ROOT=
   LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT)/setRC_kit_update.tcl \
   RCX_RULES=$(CURDIR)/$(KIT)/rcx_kit_update.rules \
   KIT_SETUP_MARGIN=$(KIT_SETUP_MARGIN) KIT_HOLD_MARGIN=$(KIT_HOLD_MARGIN) KIT_FIX_MARGIN=$(KIT_FIX_MARGIN) \
-  KIT_CLK_ARRIVAL="$(KIT_CLK_ARRIVAL)" KIT_PORT_HOLD="$(KIT_PORT_HOLD)"
+  KIT_PORT_HOLD="$(KIT_PORT_HOLD)"
 
 .PHONY: capture-taps
 
@@ -131,7 +131,7 @@ $(CAPTURE)/route.done: $(CAPTURE)/route.hash
 
 # Swap threshold voltage on the paths that miss setup after routing
 $(CAPTURE)/fix.hash: $(CAPTURE)/route.done FORCE
-	@STAMP_EXTRA="$(CAPTURE_CORES) $(KIT_FIX_MARGIN) $(KIT_CLK_ARRIVAL) $(KIT_PORT_HOLD)" $(STAMP) $@ $(CAPTURE)/route.hash "" \
+	@STAMP_EXTRA="$(CAPTURE_CORES) $(KIT_FIX_MARGIN) $(KIT_PORT_HOLD)" $(STAMP) $@ $(CAPTURE)/route.hash "" \
 	  flow/views/extract.tcl flow/eco/kit_fix.tcl flow/eco/kit_common.tcl
 
 $(CAPTURE)/fix.done: $(CAPTURE)/fix.hash

@@ -12,10 +12,9 @@ KIT_SETUP_MARGIN := 15
 KIT_HOLD_MARGIN := 8
 KIT_FIX_MARGIN := 10
 
-# Release 1.1's figures for the fix stage
-# The top was timed with them: the mean clk arrival at the slow and fast corners,
-# and the least hold slack at FF by port prefix, the floors of HOLD_FLOORS below.
-KIT_CLK_ARRIVAL := 328.4 189.3
+# Release 1.1's hold figures for the fix stage
+# The top was given them: the least hold slack at FF by port prefix, the floors
+# of HOLD_FLOORS below.
 KIT_PORT_HOLD := req=21.12 line_=17.80 pol_=28.39 apb_=23.12 scan_in=25.59 scan_apb_in=25.59
 
 # The ECO's stages run on a thread count of their own, pinned so that a rerun
@@ -26,7 +25,7 @@ ECO = $(ORFS) NUM_CORES=$(KIT_CORES) FLOW_VARIANT=eco TCU_ROOT=$(CURDIR) \
   LAYER_PARASITICS_FILE=$(CURDIR)/$(KIT)/setRC_kit_update.tcl \
   RCX_RULES=$(CURDIR)/$(KIT)/rcx_kit_update.rules \
   KIT_SETUP_MARGIN=$(KIT_SETUP_MARGIN) KIT_HOLD_MARGIN=$(KIT_HOLD_MARGIN) KIT_FIX_MARGIN=$(KIT_FIX_MARGIN) \
-  KIT_CLK_ARRIVAL="$(KIT_CLK_ARRIVAL)" KIT_PORT_HOLD="$(KIT_PORT_HOLD)"
+  KIT_PORT_HOLD="$(KIT_PORT_HOLD)"
 
 .PHONY: kit kit-check eco-replace eco-route eco-fix eco-final eco-baseline picture-eco
 
@@ -53,7 +52,7 @@ $(STAMPS)/eco_route.hash: $(STAMPS)/eco_replace.done FORCE
 	@STAMP_EXTRA="$(KIT_CORES)" $(STAMP) $@ $(STAMPS)/eco_replace.hash "" flow/eco/kit_route.tcl flow/reroute.tcl flow/eco/stale_contacts.tcl
 
 $(STAMPS)/eco_fix.hash: $(STAMPS)/eco_route.done FORCE
-	@STAMP_EXTRA="$(KIT_CORES) $(KIT_FIX_MARGIN) $(KIT_CLK_ARRIVAL) $(KIT_PORT_HOLD)" $(STAMP) $@ $(STAMPS)/eco_route.hash "" \
+	@STAMP_EXTRA="$(KIT_CORES) $(KIT_FIX_MARGIN) $(KIT_PORT_HOLD)" $(STAMP) $@ $(STAMPS)/eco_route.hash "" \
 	  flow/views/extract.tcl flow/eco/kit_fix.tcl flow/eco/kit_common.tcl
 
 $(STAMPS)/eco_final.hash: $(STAMPS)/eco_fix.done FORCE

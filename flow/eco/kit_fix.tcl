@@ -21,74 +21,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Match release 1.1's clk insertion delay
-# The top was timed with release 1.1's mean clk arrival, and a tree built anew can
-# arrive earlier. An RVT buffer has the footprint and pins of its LVT flavour and
-# is slower, so one whole stage of the tree below the clk pin is swapped. Each of
-# the first three stages is tried alone, and the one that brings the slow and fast
-# means nearest release 1.1's is kept. A stage that lowers the least hold slack is
-# passed over, because no later step raises hold inside the block.
-lassign $::env(KIT_CLK_ARRIVAL) slow_arrival fast_arrival
-proc arrival_offset {slow_arrival fast_arrival} {
-  set slow [expr {[mean_clock_arrival clk slow] - $slow_arrival}]
-  set fast [expr {[mean_clock_arrival clk fast] - $fast_arrival}]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "kit_fix: mean clk arrival %+.1f ps slow, %+.1f ps fast from release 1.1's, least hold %.2f ps" \
-    $slow $fast $hold]
-  list [expr {max(abs($slow), abs($fast))}] $hold
-}
-proc swap_stage {db stage flavour} {
-  foreach inst $stage {
-    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "_ASAP7_75t_$flavour" name
-    $inst swapMaster [$db findMaster $name]
-  }
-}
-
-# Find the buffer stages below the clk pin
-set stages {}
-set drivers [list [[$block findBTerm clk] getNet]]
-for {set depth 1} {$depth <= 3} {incr depth} {
-  set stage {}
-  foreach net $drivers {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^BUF.*_ASAP7_75t_L$} [[$inst getMaster] getName]]} {
-        lappend stage $inst
-      }
-    }
-  }
-  if {![llength $stage]} break
-  lappend stages $stage
-  set drivers {}
-  foreach inst $stage {
-    lappend drivers [[$inst findITerm Y] getNet]
-  }
-}
-
-# Try each stage in RVT
-puts "kit_fix: clk tree as routed"
-lassign [arrival_offset $slow_arrival $fast_arrival] best_offset least_hold
-set best_stage 0
-for {set index 0} {$index < [llength $stages]} {incr index} {
-  set stage [lindex $stages $index]
-  swap_stage $db $stage R
-  puts "kit_fix: stage [expr {$index + 1}] below the clk pin in RVT, [llength $stage] buffers"
-  lassign [arrival_offset $slow_arrival $fast_arrival] offset hold
-  if {$offset < $best_offset && $hold >= $least_hold} {
-    set best_offset $offset
-    set best_stage [expr {$index + 1}]
-  }
-  swap_stage $db $stage L
-}
-if {$best_stage > 0} {
-  swap_stage $db [lindex $stages $best_stage-1] R
-  foreach inst [lindex $stages $best_stage-1] {
-    puts "kit_fix: [$inst getName] -> [[$inst getMaster] getName]"
-  }
-}
-puts "kit_fix: clk tree with stage $best_stage in RVT"
-arrival_offset $slow_arrival $fast_arrival
-
 # Swap threshold voltage on the failing paths
 # A faster flavour keeps the cell's footprint and pins, so no wire moves. The
 # worst path's logic cells are swapped together until every path clears the

@@ -438,8 +438,8 @@ changed the plan. A covering run marked planned does not exist yet.
        arrival stays within 5 ps of 1.1's. ``make signoff-eco`` holds the
        kit-update ECO'd database of the mended RTL to the same floors.
      - ``tests/hold_margins.py`` in ``make signoff-capture`` and ``make
-       signoff-eco``; on the new layout (run 48) it fails on the line-tag
-       port, the policy link and the ``clk`` arrival, listed in
+       signoff-eco``; on the new layout's ECO'd database (run 50) every
+       interface passes and the ``clk`` arrival fails, listed in
        signoff/pending
 
 Defects of release 1.1

@@ -287,7 +287,7 @@ Release 1.2 registers
 Release 1.2 is to add three fault capture registers in the ``clk`` domain
 (FAULT_TAGS at 0x030, FAULT_CHECK at 0x034, FAULT_WORD at 0x038), described in
 the Tag check unit interface, section Fault capture registers. The databases of
-runs 47 and 48 do not hold them, so software that probes 0x030 to 0x038 gets
+runs 47 and 50 do not hold them, so software that probes 0x030 to 0x038 gets
 ``apb_pslverr``, as for any unmapped address. No port, pin or pin order is to
 change, and the capture is to keep the hold figures at every interface and the
 mean clock arrival within 5 ps of the database that it is taken on.
@@ -399,32 +399,33 @@ so their databases fit 1.1's place and wiring. Run 47's closed database is signe
 off; its netlist, scan chain order, clock arrivals and hold margins are new.
 ``scan_en`` enters through one ``BUFx2_ASAP7_75t_R`` beside its pin, as every
 other input does, put in by the clock stage, so the pin's load is that buffer's
-input. The ECO'd database of this layout (run 48) gives SIGNOFF PASS. It gives
-these hold slacks at FF in the functional mode, beside run 47's closed
-database and release 1.1's ECO'd one:
+input. The ECO'd database of this layout (run 50) gives SIGNOFF PASS. Its fix
+stage puts the input buffers of the slowest port paths in RVT, so that each
+interface keeps release 1.1's hold. It gives these hold slacks at FF in the
+functional mode, beside run 47's closed database and release 1.1's ECO'd one:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - inputs or clock
-     - ECO'd, run 48
+     - ECO'd, run 50
      - closed, run 47
      - ECO'd 1.1
    * - request lanes (``req*``)
-     - 22.26 ps
+     - 24.64 ps
      - 21.93 ps
      - 21.12 ps
    * - line-tag port (``line_*``)
-     - 15.23 ps
+     - 18.88 ps
      - 16.05 ps
      - 17.80 ps
    * - policy link (``pol_*``)
-     - 26.52 ps
+     - 29.37 ps
      - 25.90 ps
      - 28.39 ps
    * - APB (``apb_*``)
-     - 23.64 ps
+     - 25.49 ps
      - 23.68 ps
      - 23.12 ps
    * - scan inputs (``scan_in*``, ``scan_apb_in``)
@@ -444,10 +445,12 @@ database and release 1.1's ECO'd one:
      - 86.9 / 63.0 / 49.7 ps
      - 87.8 / 63.4 / 49.8 ps
 
-The line-tag and policy link slacks are below release 1.1's, and the ``clk``
-arrival is 12.4 ps (SS) to 6.0 ps (FF) earlier, so a top built on 1.1's figures
-does not hold for this database. Time the top again with the ECO'd database's
-views (``make views``, ``build/views_eco``) and its SPEF before placing it. The
+Every interface keeps release 1.1's hold, but the ``clk`` arrival is 12.4 ps
+(SS) to 6.0 ps (FF) earlier. The block's outputs then launch earlier and its
+inputs are captured earlier than a top built on 1.1's figures expects, which
+costs the top hold on the block's outputs and setup on its inputs. Time the top
+again with the ECO'd database's views (``make views``, ``build/views_eco``) and
+its SPEF before placing it. The
 figures in the sections above are release 1.1's; for this database use the
 ones in this table.
 

@@ -47,3 +47,6 @@ run,netlist,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 46,make signoff at e06aa83 on the same build folder (clock stage buffers scan_en after its hold repair; the route runs again),clock stage: scan_en buffered; worst hold +14.42 ps and setup +18.26 ps by the stage's estimate; global route with no overflow; detailed route stopped by the end of the session in its first pass; no routed database,,,,0,,,25_closed_signoff.rst
 47,make signoff at 94119fc (flow of e06aa83) on the same build folder from run 46's global route; closed sign-off again at b137cde,closed 6_final and GDS; detailed route clean after 6 passes in 3 h 49 min (23822 / 4812 / 3875 / 156 / 17 / 0); setup ECO swapped nothing; input buffer stage found no port to buffer; closed SIGNOFF PASS (28 checks) and its scripts passed; kit-update ECO stopped in its first route pass,0.0145,0.0,0.0076,0,0,15444.1,25_closed_signoff.rst
 48,make eco-final then make signoff-eco at e1b51fe (flow of e06aa83) on the same build folder from run 47's replacement,ECO'd 6_final and GDS; kit route clean after 8 passes in 4 h 38 min (28260 / 2546 / 1509 / 188 / 17 / 14 / 14 / 0); setup fix swapped 81 cells; SIGNOFF PASS tcu_eco (29 checks); targets 4/4 and scan shift 9/9 passed; hold_margins failed 5 of release 1.1's floors (line-tag 15.23 ps; policy 26.52 ps; clk arrival 6.0 to 12.4 ps early); views of both databases built,0.0104,0.0,0.0070,0,0,15924.3,26_eco_signoff.rst
+49,make signoff-eco at a68855d on run 48's kit route (fix stage swaps the second buffer stage below the clk pin to RVT and slows port paths below release 1.1's hold),ECO'd 6_final and GDS; 3 clock buffers and 189 input-path cells in RVT; SIGNOFF FAIL tcu_eco on frozen clock_tree (3 changes); hold_margins met the clk arrival and line-tag 18.50 / policy 28.98 ps but scan inputs fell to 23.98 ps; stopped in its scripts,0.0106,0.0,0.0071,0,0,15924.3,27_interface_hold.rst
+50,make signoff-eco at ea2beb7 on run 48's kit route (fix stage slows port paths below release 1.1's hold; clock tree kept),ECO'd 6_final and GDS; 213 input-path buffers in RVT; SIGNOFF PASS tcu_eco (29 checks); targets 4/4 and scan shift 9/9 passed; hold_margins met every interface (line-tag 18.88 ps; policy 29.37 ps) and failed the clk arrival at 3 corners (6.0 to 12.4 ps early),0.0104,0.0,0.0070,0,0,15924.3,27_interface_hold.rst
+51,make signoff-closed and make signoff-eco side by side at 9a99024 (bench with the forwarding case for mutant 18) on the databases of runs 47 and 50,SIGNOFF PASS tcu (28 checks) and tcu_eco (29 checks); mutants 96.7% and 95.0% in control in each draw; closed scripts passed; ECO scripts passed but hold_margins (clk arrival at 3 corners); views of the ECO'd database built again,0.0104,0.0,0.0070,0,0,15924.3,27_interface_hold.rst

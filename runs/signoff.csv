@@ -23,9 +23,9 @@ tcu_eco,excepted_endpoints,1080
 tcu_eco,exceptions,13
 tcu_eco,hold_slack_ns,0.007012
 tcu_eco,max_delays_ns,1.111
-tcu_eco,moved_unchanged_cells,-3918
+tcu_eco,moved_unchanged_cells,-4131
 tcu_eco,period_ns,1.111
-tcu_eco,power_mw,64.8436
+tcu_eco,power_mw,64.8422
 tcu_eco,setup_slack_ns,0.010354
 tcu_eco,synth_cells,47770
 tcu_eco,timed_endpoints,34348

@@ -252,6 +252,52 @@ notch"), and each timing model has 774 pins, 454 setup checks and 312
 clock-to-output arcs. ``make picture-eco`` drew runs/tcu_eco_final.png byte for
 byte as from run 48's database, since no swap changes a shape.
 
+Clock stage estimates
+---------------------
+
+For a clock stage in the closed flow, run 47's clock-tree and global-route
+databases were read into the flow's own timing (a scratch script, not kept),
+with the flow's constraints and the stage's estimated parasitics, and each of
+the first three buffer stages below the ``clk`` pin was put in RVT alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean ``clk`` arrival, slow / fast
+     - after the clock stage
+     - after global route
+     - routed sign-off, SS / FF
+   * - as built
+     - 374.6 / 236.8 ps
+     - 359.7 / 203.9 ps
+     - 304.3 / 176.8 ps (run 47)
+   * - stage 1 in RVT
+     - +24.4 / +9.7 ps
+     - +23.5 / +7.8 ps
+     - not timed
+   * - stage 2 in RVT
+     - +10.3 / +3.6 ps
+     - +11.5 / +3.5 ps
+     - +10.5 / +3.2 ps (run 49, ECO'd)
+   * - stage 3 in RVT
+     - +12.7 / +5.6 ps
+     - +11.6 / +4.6 ps
+     - +10.7 / +4.2 ps (trial above, ECO'd)
+
+The estimates stand 55 to 70 ps above the routed arrival, so a clock stage
+can't aim at release 1.1's figure itself, only at the change that it needs
+(13.0 ps at SS from run 47's closed database to release 1.1's). The changes
+agree with the routed ones within about 2 ps for stages 2 and 3.
+
+CI
+--
+
+``.ci/run`` in a clean clone of b6f02d7 with an empty HOME passed in 1,011 s,
+with the bench's patched copy (mutant 18 caught), the capture copy, four-state
+on both RTL copies and the flow checks to placement. The two timing probes
+above ran beside it for about ten minutes. CI at 37e1632, before this work,
+had passed as well.
+
 Not run or not checked
 ----------------------
 
